@@ -71,11 +71,13 @@
       "+test=workload",
       "+test=r1_result_hold",
       "+test=r3_r4_mac_mix_stalls",
+      "+test=stall_routes",
       "+test=r5_sparse",
       "+test=r6_ring_resets",
       "+test=r7_core_resets",
       "+test=r8_loader",
       "+test=r9_frames",
+      "+test=frames_short_start",
       "+test=multicast",
       "+test=isa"
     ]

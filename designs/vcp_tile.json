@@ -65,6 +65,7 @@
       "+test=r7_core_resets",
       "+test=r8_loader",
       "+test=r9_frames",
+      "+test=frames_short_start",
       "+test=multicast",
       "+test=isa"
     ]

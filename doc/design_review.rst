@@ -1,9 +1,10 @@
 Ascidian-VCP design review
 ==========================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
-worked concrete cases through it. Each finding below gives the failing case, its severity, the fix that is now in
-the plan, and the testbench run, assertion or flow run that covers it. Bench runs are named by their plusargs
+The plan was reviewed against the requirements before design work started, by working concrete cases through it.
+Findings R1 to R12 come from that review, and S1 to S6 from a second reading of the plan once the RTL stood. Each
+finding below gives the failing case, its severity, the fix that is now in the plan, and the testbench run,
+assertion or flow run that covers it. Bench runs are named by their plusargs
 (``test=...``), assertions by their label in the RTL.
 
 .. list-table::
@@ -109,3 +110,56 @@ the plan, and the testbench run, assertion or flow run that covers it. Bench run
      - The macros' clock pins are scheduled about 50 ps early, and the top is counted at its first synthesis.
      - The top's cell count at first synthesis and the hold-buffer count after its first clock tree, recorded
        under runs/.
+   * - S1
+     - A stalled tile holds ``in_credit`` high, as it holds ``out_valid``. If a tile pops a word in the cycle in
+       which a 20-cycle stall starts and its source FIFO still holds words, a top that counted the pulse in every
+       stalled cycle would send about 20 words into a 4-entry input queue.
+     - High
+     - Already handled. The crossbar takes a credit only in a cycle in which that tile was not stalled, and an
+       assertion holds every credit count within 0 to 4.
+     - Bench run ``test=stall_routes``: tile 0 pops every cycle that it runs, from a full FIFO 3, while short
+       releases of ``out_ready`` stall it for 17 to 24 cycles at a time, and every result word is checked
+       against the model.
+   * - S2
+     - The stall followed the tile numbers, so a route from a higher tile to a lower one could deadlock. On the
+       route input, tile 3, FIFO 3, tile 0, FIFO 0, output, with ``out_ready`` low until FIFO 0 and then FIFO 3
+       are full, the full FIFO 3 stalls tile 0, which is its only reader, and nothing moves once ``out_ready``
+       rises.
+     - High
+     - ``STAGE_POS[t]`` gives tile ``t`` its position in the configured pipeline, and tile ``k`` stalls when a
+       FIFO at the same or a later position is full. The reset positions are the tile numbers.
+     - Bench run ``test=stall_routes`` with tile 3 at position 0 and tile 0 at position 1: both FIFOs fill
+       before ``out_ready`` rises, then every word arrives in order. The model's tests show the deadlock with
+       the reset positions.
+   * - S3
+     - Nothing reset the path metrics at a frame start, so each frame began from the metrics that the last one
+       left. A strong frame that ends in state 51 makes the first bit of the next frame decode as 0 instead of 1.
+     - High
+     - While ``DEC_CTRL`` bit 3 is set, the top sets bit 64 on the first word of every frame that it delivers to
+       the add-compare-select tile and clears it on the others. An ACS whose branch-metric word has bit 64 set
+       takes the metrics of a trellis that starts in state 0 (0 and 0x1000) in place of its operands.
+     - Bench run ``test=frames_short_start``, in which every part has a frame that ends in state 51 followed by
+       one that starts in state 0, with random bits in the unused elements of each word. The case generator
+       checks that the second frame decodes differently when the metrics are carried over.
+   * - S4
+     - The plan's final traceback always decoded the partial block and the one before it. A frame of 64 steps or fewer
+       has only one block, so the block before it belonged to an earlier frame and a 24-step frame after a
+       longer one would send a stale word.
+     - High
+     - At the final step only the blocks of the frame that are not yet sent are decoded, so ``n`` steps give
+       ``ceil(n/64)`` words and the last holds ``(n-1) mod 64 + 1`` bits. The RTL already worked this way; the
+       plan and the interface now say so.
+     - Bench run ``test=frames_short_start``: two frames each of 24, 64, 65 and 128 steps after two 160-step
+       frames, with no reset between, and every result word checked against the model.
+   * - S5
+     - A core reset cleared the handshake on the core side only, and the node saw it later through its
+       synchronizer, or not at all for a pulse shorter than a ``ring_clk`` cycle. After a short core reset the
+       loader could carry out the last configuration write again.
+     - High
+     - Each domain holds a record of its own reset until the other domain has answered it. Until then the core
+       takes no request and the node answers RESET.
+     - Bench run ``test=r7_core_resets``: core resets of 1, 2, 3, 4, 5 and 8 cycles at varying phases against
+       ``ring_clk``, each after a completed write. The register reads its reset value, the node answers RESET
+       around every reset that acted, and the next requests complete normally. Bench run
+       ``test=r6_ring_resets`` does the same with ring resets, each followed by a request in the first cycle
+       that the node must take.

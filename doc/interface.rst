@@ -118,6 +118,8 @@ see the released reset two edges after that, which is why ``in_ready`` rises a f
 
 In ``test_mode`` both synchronizers are bypassed, so that a tester controls the resets from the ports.
 
+After power-up, assert both resets before the first configuration request. They need not overlap.
+
 Configuration ring
 ------------------
 
@@ -181,7 +183,8 @@ Packets for other nodes are sent on unchanged.
      - POLL: no request has been started since the ring domain reset
    * - ACCEPTED
      - 0x1
-     - WRITE or READ: the request is started when byte 5 arrives
+     - WRITE or READ: the request is started when byte 5 arrives, or after a ring reset once the core side
+       is idle again (it reads PENDING until then)
    * - BUSY
      - 0x2
      - WRITE or READ: refused, an earlier request is outstanding
@@ -205,10 +208,13 @@ The status is decided when byte 1 passes. A packet that is cut short after an AC
 and the node is then free again. The bytes that passed before the cut keep their changes. When the core domain is
 in reset, RESET is answered ahead of BUSY.
 
-The node learns of a core reset through a synchronizer, so it can still answer RESET for up to three ``ring_clk``
-cycles after the core reset is released, and a core reset shorter than a ``ring_clk`` cycle may not be seen there
-at all. A request that has reached the core when the core reset starts ends with ERROR. One that reaches the core
-only after the reset has ended completes normally. Only one request can be outstanding, so a master writes, then polls until it
+Each domain holds a record of its own reset until the other domain has answered it, so a reset of any length
+that its synchronizer takes is seen on both sides. After a core reset the core takes no request until the node has
+returned its side of the handshake to idle, and the node answers RESET until then, which is a few ``ring_clk``
+cycles after the core reset is released. After a ring reset the core likewise returns its side to idle before the
+node starts a new request. A request that has reached the core when the core reset starts ends with ERROR and is
+never carried out, then or later. One that reaches the core only after both sides are idle again completes
+normally. Only one request can be outstanding, so a master writes, then polls until it
 reads DONE or ERROR. A request takes a few ``ring_clk`` cycles to cross into the core domain and back, plus the
 target's own time (four ``core_clk`` cycles for a tile register).
 
@@ -246,7 +252,13 @@ Top registers
      - ``FRAME_STEPS``
      - RW
      - 0
-     - Frame length in trellis steps, 1 to 65535. 0 means that the frame never ends.
+     - Frame length in trellis steps, 1 to 65535. 0 means that the frame never ends. Write it only while the
+       streams are quiet.
+   * - 0x0018 + t, t = 0..7
+     - ``STAGE_POS[t]``
+     - RW
+     - t
+     - Bits 2:0: position of tile ``t`` in the configured pipeline, used by the stall
    * - 0x0012
      - ``TOP_STATUS``
      - RO
@@ -479,6 +491,14 @@ decision is 1 and ``s0`` otherwise. A tie keeps ``s0``. The instruction drives `
 The branch-metric word ``bm[0..3]`` is elements 0 to 3 of the input word taken by the last ACS that had ``pop``
 set. An ACS with ``pop`` uses the word that it takes itself.
 
+Bit 64 of that word (bit 0 of element 4) marks the first trellis step of a frame. While it is set, ACS takes start
+metrics in place of ``A`` and ``B``: lane ``l`` of ``A`` is 0 where ``8 index + l`` is 0 or 1 and 0x1000 elsewhere,
+and every lane of ``B`` is 0x1000. These are the metrics before the step of a trellis that starts in state 0,
+because state ``j = 8 index + l`` is reached from states ``j >> 1`` (operand ``A``) and ``(j >> 1) + 32`` (operand
+``B``). The penalty of 0x1000 keeps every later spread of the metrics well below 2^15, where the modulo compare
+holds. The top sets this bit on the words of the add-compare-select tile (see Decoder). A program that runs ACS
+without the decoder must keep bit 64 of its input words at 0.
+
 Issue and hazards
 ~~~~~~~~~~~~~~~~~
 
@@ -591,8 +611,12 @@ Stage FIFO ``i`` holds the output words of tile ``i`` in order. A push and a pop
 and a word pushed into an empty FIFO can leave it in the next cycle. A word from tile ``k`` reaches the input queue
 of tile ``k+1`` through an empty FIFO in at most 6 cycles.
 
-Stage ``k`` is stalled when any FIFO ``i >= k`` is full, and the survivor ring's full flag counts as the full flag
-of the add-compare-select tile's stage. The full flags leave room for every word already on its way, so no FIFO and
+Tile ``k`` is stalled when FIFO ``i`` is full for any ``i`` with ``STAGE_POS[i] >= STAGE_POS[k]``, and the survivor
+ring's full flag counts as the full flag of the add-compare-select tile's FIFO. A full queue ahead of a position
+therefore stalls that position and every one before it. Set the positions so that every tile input takes its words
+from a FIFO of a lower position (or from the sample stream), because a route from a position to the same or a lower
+one can deadlock once its FIFOs fill. The reset positions are the tile numbers, which suit a pipeline that runs
+from tile 0 upwards. Change ``STAGE_POS`` only while the streams are quiet. The full flags leave room for every word already on its way, so no FIFO and
 no survivor block ever overflows, and no word is ever lost or repeated, whatever ``out_ready`` does.
 
 Decoder
@@ -603,6 +627,13 @@ trellis step gives ``64/8 = 8`` ACS instructions, and their ``dec_bits[7:0]`` fi
 of that step's 64-bit decision word. Bit ``j`` is the decision of state ``j``. A step is complete when all eight
 indices have arrived. Setting bit 3 starts a new frame.
 
+While bit 3 is set, the top writes bit 64 of every word that it delivers to the add-compare-select tile's input:
+1 for the first trellis step of a frame and 0 for the others. Each delivered word is one trellis step. The first
+word after bit 3 is set starts a frame, and so does the word after the ``FRAME_STEPS``-th of a frame. The tile then
+starts each frame from state 0 whatever the last frame left in its metrics. With bit 3 clear, bit 64 passes
+unchanged. Words already in the tile's input queue when bit 3 is set are not marked, so set ``DEC_CTRL`` before
+the stream reaches the add-compare-select tile. Writing bit 3 again while it is set starts no new frame.
+
 The code is the 802.11 convolutional code (K = 7, rate 1/2, generators 133 and 171 octal). State ``j`` holds the
 last six input bits, the newest in bit 0, so state ``j`` is reached from states ``j >> 1`` (decision 0) and
 ``(j >> 1) + 32`` (decision 1) by the input bit ``j & 1``. Label ``lab`` of a branch is ``2a + b``, where ``a``
@@ -611,11 +642,13 @@ and ``b`` are the coded bits of generators 133 and 171. The two branches into a 
 
 Decoded bits are sent on the result stream when ``DEC_CTRL`` bit 4 is set, one word per block of 64 steps, in
 order. Bits 63:0 of the word are the decoded bits, the oldest in bit 0, bits 70:64 give how many are valid (1 to
-64), and the other bits are 0. Bits past the end of a frame are 0. A block is decoded once the block after next
-has started, with the block after it used to converge from state 0. At the last step of a frame (``FRAME_STEPS``),
-the last two blocks are decoded from state 0, because the tail bits end the trellis there, and sent in order. No
-word is sent for a frame's first two blocks until enough steps or the frame's end have arrived, so no decision of
-an earlier frame reaches the output. Back-to-back frames are decoded separately.
+64), and the other bits are 0. Bits past the end of a frame are 0. Inside a frame, a block is decoded once the block after next
+has started, with the block after it used to converge from state 0, so the first word of a frame waits for its
+third block. At the last step of a frame (``FRAME_STEPS``), every block of that frame not yet sent is decoded from
+state 0, because the tail bits end the trellis there, and sent in order: the partial block and the one before it,
+or the partial block alone when the frame has only one. No decision of an earlier frame is ever used or sent. A
+frame of ``n`` steps gives ``ceil(n / 64)`` words, the last with ``(n - 1) mod 64 + 1`` valid bits (24 steps give
+one word of 24 bits, 65 steps a word of 64 and a word of 1). Back-to-back frames are decoded separately.
 
 With bit 4 set, destination 8 of the crossbar takes no words, so its source keeps them unless another destination
 names it. With bit 4 clear the decoder keeps decoding and drops its words, so that a decoder whose output is not selected

@@ -79,8 +79,13 @@ half), a capture register at the tile's pins and a head register. A tile that is
 high, so the capture register takes ``out_valid`` only in a cycle in which that tile was not stalled. An empty FIFO
 passes a word from the capture register to the head register directly.
 
-The stall is a prefix-OR of the registered full flags, registered once in a stall register at each tile's pins.
-Stage ``k`` stalls when any FIFO ``i >= k`` is full. The tile uses ``stall`` straight from its pin, for its pipeline
+The stall is a prefix-OR of the registered full flags over the configured pipeline, registered once in a stall
+register at each tile's pins. Each tile has a position (``STAGE_POS``), and tile ``k`` stalls when any FIFO at the
+same or a later position is full. Ordering by position rather than by tile number lets the crossbar run the
+pipeline through the tiles in any order: with a fixed order, a route from tile 3 back to tile 0 would let a full
+FIFO 3 stall its own reader and deadlock. The positions change only while the streams are quiet, so the top keeps
+the 8 x 8 comparison of positions in registers, and only an AND-OR of the full flags stands before each stall
+register. The tile uses ``stall`` straight from its pin, for its pipeline
 enables and for its root clock gate, because a second register would let the tile run one cycle too long, and a
 register behind the closed gate would never see the release.
 
@@ -114,14 +119,29 @@ when the writer would enter a block that the traceback has not released, with ma
 flight, and it joins the stall prefix-OR at the ACS tile's stage.
 
 At the last step of a frame the traceback starts from state 0, where the tail bits end the trellis, decodes the
-partial last block and the one before it without a convergence pass, and pads the last word with zeros. Nothing is
-sent for the first two blocks of a frame until enough steps or the end of the frame have arrived.
+frame's blocks that are not yet sent without a convergence pass, and pads the last word with zeros. Those are the
+partial last block and the one before it, or the partial block alone for a frame of 64 steps or fewer, so a short
+frame such as the 24-step SIGNAL field gives one word and never a block of an earlier frame. Within a frame,
+nothing is sent for the first two blocks until the third has started or the frame has ended.
+
+Each frame must start from state 0. The tile has no other way to learn where a frame starts, so the top marks it.
+It counts the words that it delivers to the ACS tile, one per trellis step, and sets bit 64 of the first word of
+each frame. An ACS whose branch-metric word carries that bit takes fixed start metrics in place of its operands:
+0 for the two states that state 0 reaches and 0x1000 for every other predecessor. The choice is made in the permute
+stage, ahead of the operand registers, so the one-cycle ACS path does not grow. The penalty of 0x1000 stands for
+the unreachable states. It must stay well above the branch metrics of a few steps, which are a few hundred at the
+workload's scaling, and keep the spread of the metrics far below 2^15, where the modulo compare would fail. The case
+generator checks that spread for every decoding case.
 
 Configuration ring and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring node runs on ``ring_clk``. A request crosses into ``core_clk`` by a toggle handshake with held data, and
-the answer comes back the same way. Only the two toggles cross, each through a two-flop synchronizer. The loader
+the answer comes back the same way. The two toggles cross through two-flop synchronizers, and so does a four-phase
+reset handshake in each direction: each domain holds a flag for its own reset until the other side acknowledges
+that its half of the toggle handshake is idle. Without that, a core reset shorter than two ``ring_clk`` cycles
+could clear the core's toggles while the ring side still held a request, and the core would carry out the old
+write again after its reset. The loader
 writes tile instruction buffers and registers and the top registers over a narrow load bus. The loader writes a tile
 only while that tile is held and drained. The hold bit stops issue, lets the pipeline drain and keeps the tile's
 root clock gate open. An instruction entry is collected in a staging register and committed in one cycle, so the
@@ -198,8 +218,9 @@ A reset of one domain alone has these effects. No port accepts a transfer while 
        handshake returns to idle, so no configuration write reaches the core. A request that the core has not
        finished may or may not take effect, and its answer is lost.
 
-Each domain's reset is also synchronized into the other domain. While either side is in reset, both sides of the
-handshake return to idle, so a reset of one side can never make the other see a toggle that was not sent.
+Each domain's reset also reaches the other domain, as a flag that stays set until the other side has answered.
+While either flag is set, both sides of the handshake return to idle and the core takes no request, so a reset of
+one side, however short, can never make the other see a toggle that was not sent.
 
 Floorplan
 ---------

@@ -113,7 +113,11 @@ def acs_labels(block):
     return "".join(digits)
 
 
-def acs_program(initial_metrics):
+def acs_program(initial_metrics=None):
+    """The two-step loop, with the path metrics in registers when they are given.
+
+    A tile that starts every frame on a frame-start word needs no metrics loaded.
+    """
     order, first, second = acs_schedule()
     lines = []
     for reads, writes in ((first, second), (second, first)):
@@ -123,8 +127,10 @@ def acs_program(initial_metrics):
             text = (f"acs v{writes[block]}, v{reads[low]}.{permute}, v{reads[high]}.{permute}, "
                     f"index={block}, labels={acs_labels(block)}")
             lines.append(text + (", pop" if place == 0 else ""))
-    registers = {first[block]: _vector(initial_metrics[BLOCKS * block:BLOCKS * (block + 1)])
-                 for block in range(BLOCKS)}
+    registers = {}
+    if initial_metrics is not None:
+        registers = {first[block]: _vector(initial_metrics[BLOCKS * block:BLOCKS * (block + 1)])
+                     for block in range(BLOCKS)}
     return TileProgram("acs", _lines(*lines), 0, 15, 0, registers)
 
 

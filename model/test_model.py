@@ -14,8 +14,9 @@ import viterbi
 from vcp_isa import (assemble, assemble_line, disassemble, disassemble_word, pack_word, unpack_word,
                      AssemblyError)
 from vcp_tile import (Tile, HazardError, ProgramError, permute, round_accumulator, wrap32,
-                      CTRL, STATUS, VREG, LOOP_END, COMMIT)
-from vcp_top import Top, Decoder, tile_address, SAMPLE_SOURCE, RESULT_DESTINATION, FIFO_DEPTH, TOP_STATUS
+                      CTRL, STATUS, VREG, LOOP_END, COMMIT, START_PENALTY)
+from vcp_top import (Top, Decoder, tile_address, SAMPLE_SOURCE, RESULT_DESTINATION, FIFO_DEPTH, TOP_STATUS,
+                     DEC_CTRL, FRAME_STEPS, FRAME_START, STAGE_POS)
 
 MODEL_DIR = Path(__file__).resolve().parent
 
@@ -71,13 +72,13 @@ def test_reference_decoder_round_trip(sigma):
     bits = viterbi.add_tail(generator.integers(0, 2, 500).tolist())
     soft = viterbi.soft_values(viterbi.encode(bits), 64, sigma, generator)
     metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in soft]
-    assert viterbi.decode(metrics, viterbi.initial_metrics(512)) == bits
+    assert viterbi.decode(metrics, viterbi.initial_metrics(START_PENALTY)) == bits
 
 
 # Assembler
 
 def test_assembler_round_trip_of_every_program():
-    sources = [programs.acs_program(viterbi.initial_metrics(512)), programs.branch_metric_program(4),
+    sources = [programs.acs_program(), programs.branch_metric_program(4),
                programs.fir_section(1024, -200, 10), programs.rotation_section(800, 300, 10),
                programs.isa_first_program(), programs.isa_second_program(), programs.mac_mix_program(),
                programs.sparse_program(), programs.sink_program(2, 3)]
@@ -283,7 +284,7 @@ def test_acs_schedule_is_legal():
     order, first, second = programs.acs_schedule()
     assert sorted(order) == list(range(8))
     assert len(set(first.values()) | set(second.values())) <= 10
-    program = programs.acs_program(viterbi.initial_metrics(512))
+    program = programs.acs_program(viterbi.initial_metrics(START_PENALTY))
     words = program.words
     assert len(words) == 16
     pops = [entry for entry, word in enumerate(words) if (word >> 38) & 1]
@@ -298,7 +299,7 @@ def test_acs_program_equals_reference_viterbi():
     bits = viterbi.add_tail(generator.integers(0, 2, 394).tolist())
     soft = viterbi.soft_values(viterbi.encode(bits), 64, 45.0, generator)
     metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in soft]
-    initial = viterbi.initial_metrics(512)
+    initial = viterbi.initial_metrics(START_PENALTY)
 
     tile = Tile()
     programs.acs_program(initial).install(tile)
@@ -319,6 +320,50 @@ def test_acs_program_equals_reference_viterbi():
     _, first, _ = programs.acs_schedule()
     held = programs.metrics_from_tile(tile, first)
     assert held == [int(value) & 0xFFFF for value in final]
+
+
+def test_frame_start_word_replaces_the_metric_operands():
+    start = pack_word([10, 20, 30, 40, 1, 0, 0, 0])
+    plain = pack_word([10, 20, 30, 40, 0xFFFE, 0, 0, 0])
+    source = ("acs v2, v0, v1, index=0, labels=01230123, pop, send\n"
+              "acs v3, v0, v1, index=5, labels=01230123, send\n"
+              "acs v4, v0, v1, index=0, labels=01230123, pop, send\n"
+              "halt\n")
+    tile, issues = run_alone(source, [start, plain], {0: [7] * 8, 1: [0x2000] * 8}, loop=(0, 3, 1))
+    words = [unpack_word(word) for word in sent(issues)]
+    decisions = [issue.decision for issue in issues[:3]]
+
+    # States 0 and 1 come from state 0 at metric 0, all others from the penalty
+    assert words[0] == [10, 20, 0x1014, 0x100A, 0x100A, 0x1014, 0x1014, 0x100A]
+    assert words[1] == [0x100A, 0x1014, 0x1014, 0x100A] * 2
+    assert decisions[:2] == [(0, 0b11001100), (5, 0b11001100)]
+
+    # The next word has bit 64 clear, so the registers count again
+    assert words[2] == [17, 27, 37, 47] * 2
+    assert decisions[2] == (0, 0)
+
+
+def test_frame_starts_restart_the_acs_program_from_state_zero():
+    generator = np.random.default_rng(29)
+    metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in generator.integers(-300, 300, (160, 2))]
+    words = [pack_word(step) for step in metrics]
+    words[0] |= FRAME_START
+    words[70] |= FRAME_START
+
+    # Start with no metrics loaded, since the first word replaces them
+    tile = Tile()
+    programs.acs_program().install(tile)
+    tile.release()
+    issues = tile.run(words)
+    decisions = []
+    for step in range(len(metrics)):
+        word = 0
+        for issue in issues[8 * step:8 * step + 8]:
+            index, bits_of_block = issue.decision
+            word |= bits_of_block << (8 * index)
+        decisions.append(word)
+    initial = viterbi.initial_metrics(START_PENALTY)
+    assert decisions == viterbi.acs_steps(metrics[:70], initial)[0] + viterbi.acs_steps(metrics[70:], initial)[0]
 
 
 # Stream programs
@@ -387,7 +432,7 @@ def test_every_program_is_hazard_free():
 
 def acs_top(tile_index, frame_steps):
     top = Top()
-    programs.acs_program(viterbi.initial_metrics(512)).install(top.tiles[tile_index])
+    programs.acs_program(viterbi.initial_metrics(START_PENALTY)).install(top.tiles[tile_index])
     top.xbar_sel[tile_index] = SAMPLE_SOURCE
     assert top.access(True, 0x0011, frame_steps)[0] == "DONE"
     assert top.access(True, 0x0010, 0x18 | tile_index)[0] == "DONE"
@@ -395,8 +440,8 @@ def acs_top(tile_index, frame_steps):
     return top
 
 
-@pytest.mark.parametrize("frame_steps, frames, sigma", [(24, 2, 0.0), (64, 1, 40.0), (128, 2, 40.0),
-                                                        (200, 2, 40.0), (840, 1, 45.0)])
+@pytest.mark.parametrize("frame_steps, frames, sigma", [(24, 2, 0.0), (64, 1, 40.0), (65, 2, 40.0),
+                                                        (128, 2, 40.0), (200, 2, 40.0), (840, 1, 45.0)])
 def test_top_traceback_equals_reference(frame_steps, frames, sigma):
     generator = np.random.default_rng(frame_steps)
     bit_frames = [viterbi.add_tail(generator.integers(0, 2, frame_steps - 6).tolist()) for _ in range(frames)]
@@ -413,13 +458,12 @@ def test_top_traceback_equals_reference(frame_steps, frames, sigma):
     counts = [(word >> 64) for word in top.results[:per_frame]]
     assert counts == [64] * (per_frame - 1) + [frame_steps - 64 * (per_frame - 1)]
 
-    # Full-length reference per frame, metrics carried across frames as in the tile
-    initial = viterbi.initial_metrics(512)
+    # Full-length reference per frame, each from state 0
+    initial = viterbi.initial_metrics(START_PENALTY)
     reference = []
     for number in range(frames):
         steps = metrics[number * frame_steps:(number + 1) * frame_steps]
         reference += viterbi.decode(steps, initial)
-        initial = viterbi.acs_steps(steps, initial)[1].tolist()
     assert decoded == reference == bits
 
 
@@ -439,6 +483,72 @@ def test_decoder_rejects_a_repeated_index():
     decoder.take(0, 0, 0)
     with pytest.raises(ProgramError):
         decoder.take(0, 0, 0)
+
+
+def test_short_frames_after_a_longer_frame_decode_alone():
+    generator = np.random.default_rng(31)
+    top = acs_top(5, 160)
+    for steps in (160, 24, 64, 65, 128, 24, 1):
+        top.access(True, FRAME_STEPS, steps)
+        bits = gen_cases.frame_bits(generator, steps) if steps > 6 else [0] * steps
+        soft = viterbi.soft_values(viterbi.encode(bits), 64, 30.0, generator)
+        first = len(top.results)
+        top.feed([pack_word(viterbi.branch_metrics(int(a), int(b))) for a, b in soft])
+        top.run()
+        words = top.results[first:]
+        assert [word >> 64 for word in words] == [min(64, steps - start) for start in range(0, steps, 64)]
+        assert gen_cases.decoded_bits(words) == bits
+
+
+def test_top_marks_the_first_word_of_every_frame():
+    top = Top()
+    for index in (3, 4):
+        top.tiles[index].load_program(assemble("or -, zero, in, send\n"), 0, 0, 0)
+        top.xbar_sel[index] = SAMPLE_SOURCE
+        top.tiles[index].release()
+    top.xbar_sel[RESULT_DESTINATION] = 3
+    top.access(True, FRAME_STEPS, 3)
+    top.access(True, DEC_CTRL, 0x08 | 3)
+    generator = random.Random(30)
+    words = [generator.getrandbits(128) for _ in range(8)]
+    top.feed(words)
+    top.run()
+
+    # Only the words into the add-compare-select tile are marked, and only bit 64
+    assert [int(bool(word & FRAME_START)) for word in top.results] == [1, 0, 0, 1, 0, 0, 1, 0]
+    assert [word & ~FRAME_START for word in top.results] == [word & ~FRAME_START for word in words]
+    assert list(top.fifos[4]) == words
+
+    # Pass bit 64 with the decoder off
+    top.results.clear()
+    top.access(True, DEC_CTRL, 3)
+    top.feed(words)
+    top.run()
+    assert top.results == words
+
+    # Setting bit 3 again starts a frame that never ends
+    top.results.clear()
+    top.access(True, FRAME_STEPS, 0)
+    top.access(True, DEC_CTRL, 0x08 | 3)
+    top.feed(words)
+    top.run()
+    assert [int(bool(word & FRAME_START)) for word in top.results] == [1] + [0] * 7
+
+
+def test_new_frame_length_inside_a_frame_is_refused():
+    top = acs_top(2, 100)
+    top.feed([pack_word([0, 1, 2, 3])] * 10)
+    top.run()
+    with pytest.raises(ProgramError):
+        top.access(True, FRAME_STEPS, 50)
+
+
+def test_decoded_words_are_dropped_with_bit_4_clear():
+    top = acs_top(1, 24)
+    top.access(True, DEC_CTRL, 0x08 | 1)
+    top.feed([pack_word([0, 1, 2, 3])] * 48)
+    top.run()
+    assert top.results == [] and top.settled()
 
 
 def test_multicast_delivers_every_word_to_every_destination():
@@ -505,6 +615,58 @@ def test_loader_refusals():
     assert top.access(True, TOP_STATUS, 0) == ("ERROR", 0)
     assert top.access(True, tile_address(1, STATUS), 0) == ("ERROR", 0)
     assert top.access(False, tile_address(1, COMMIT)) == ("ERROR", 0)
+
+
+def test_stage_positions_read_back_and_reset():
+    top = Top()
+    assert [top.access(False, STAGE_POS + tile)[1] for tile in range(8)] == list(range(8))
+    assert top.access(True, STAGE_POS + 5, 0xFFF9) == ("DONE", 0)
+    assert top.access(False, STAGE_POS + 5) == ("DONE", 1)
+    top.reset_core()
+    assert top.access(False, STAGE_POS + 5) == ("DONE", 5)
+
+
+def reverse_route(positions, late_release):
+    """Sample stream to tile 3, FIFO 3 to tile 0, with no route for FIFO 0 yet."""
+    top = Top()
+    for tile, position in positions.items():
+        assert top.access(True, STAGE_POS + tile, position)[0] == "DONE"
+    for tile in (3, 0):
+        programs.passthrough_program().install(top.tiles[tile])
+    top.xbar_sel[3] = SAMPLE_SOURCE
+    top.xbar_sel[0] = 3
+    generator = random.Random(29)
+    words = [generator.getrandbits(128) for _ in range(300)]
+    top.feed(words)
+    top.tiles[3].release()
+    if late_release:
+        top.run()
+        assert top.full(3) and not top.fifos[0]
+    top.tiles[0].release()
+    top.run()
+    return top, words
+
+
+@pytest.mark.parametrize("late_release", [False, True])
+def test_reverse_route_deadlocks_with_reset_positions(late_release):
+    top, _ = reverse_route({}, late_release)
+
+    # FIFO 3 full stalls tile 0, its only reader, at any level of FIFO 0
+    assert top.full(3) and top.stalled(0)
+    assert top.full(0) != late_release
+    top.xbar_sel[RESULT_DESTINATION] = 0
+    top.run()
+    assert top.full(3) and top.stalled(0) and not top.settled()
+    assert len(top.results) == (0 if late_release else FIFO_DEPTH)
+
+
+@pytest.mark.parametrize("late_release", [False, True])
+def test_reverse_route_drains_with_positions_in_route_order(late_release):
+    top, words = reverse_route({3: 0, 0: 1, 1: 2, 2: 3}, late_release)
+    assert top.full(0) and top.stalled(3) and top.stalled(0)
+    top.xbar_sel[RESULT_DESTINATION] = 0
+    top.run()
+    assert top.settled() and len(top.results) == len(words)
 
 
 def test_core_reset_restores_register_defaults():

@@ -10,6 +10,8 @@ ENTRIES = 16
 REGISTERS = 12
 QUEUE_DEPTH = 4
 HAZARD_DISTANCE = 5
+FRAME_START_BIT = 64
+START_PENALTY = 0x1000
 
 NOP, MOV, ADD, SUB, AND, OR, XOR, SHL, SRA, MOVI = (OPCODES[name] for name in (
     "nop", "mov", "add", "sub", "and", "or", "xor", "shl", "sra", "movi"))
@@ -110,6 +112,7 @@ class Tile:
         self.registers = [[None] * self.lanes for _ in range(REGISTERS)]
         self.accumulator = [None] * self.lanes
         self.branch_metrics = [None] * 4
+        self.frame_start = 0
         self.queue = deque()
         self.hold = 1
         self.loop_start = 0
@@ -354,8 +357,14 @@ class Tile:
     def _acs(self, ins, head, a, b, entry):
         if ins.pop:
             self.branch_metrics = self._word_lanes(head)[:4]
+            self.frame_start = (head >> FRAME_START_BIT) & 1
         if None in self.mask:
             raise ProgramError(f"{self.name}: entry {entry} ACS under an undefined mask")
+
+        # Start a frame from state 0 whatever the registers hold
+        if self.frame_start:
+            a = [0 if 8 * ins.index + lane < 2 else START_PENALTY for lane in range(self.lanes)]
+            b = [START_PENALTY] * self.lanes
         outcome = [0] * self.lanes
         written = [False] * self.lanes
         bits = 0

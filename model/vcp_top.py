@@ -3,7 +3,7 @@
 from collections import deque
 
 import viterbi
-from vcp_tile import Tile, ProgramError, QUEUE_DEPTH, LANES, CTRL
+from vcp_tile import Tile, ProgramError, QUEUE_DEPTH, LANES, CTRL, FRAME_START_BIT
 
 TILES = 8
 FIFO_DEPTH = 64
@@ -16,11 +16,13 @@ XBAR_SEL = 0x0000
 DEC_CTRL = 0x0010
 FRAME_STEPS = 0x0011
 TOP_STATUS = 0x0012
+STAGE_POS = 0x0018
 TILE_BASE = 0x1000
 TILE_STRIDE = 0x200
 
 DECODER_ENABLE = 1 << 3
 DECODED_RESULTS = 1 << 4
+FRAME_START = 1 << FRAME_START_BIT
 
 BLOCK_STEPS = 64
 STEP_INDICES = 8
@@ -93,6 +95,8 @@ class Top:
         self.xbar_sel = [NO_SOURCE] * (RESULT_DESTINATION + 1)
         self.dec_ctrl = 0
         self.frame_steps = 0
+        self.stage_pos = list(range(TILES))
+        self.frame_words = 0
         self.fifos = [deque() for _ in range(TILES)]
         self.decoder = Decoder()
 
@@ -122,12 +126,22 @@ class Top:
             if write:
                 if data & DECODER_ENABLE and not self.dec_ctrl & DECODER_ENABLE:
                     self.decoder.start_frame()
+                    self.frame_words = 0
                 self.dec_ctrl = data & 0x1F
             return True, 0 if write else self.dec_ctrl
         if address == FRAME_STEPS:
             if write:
+                # Refuse a new length inside a frame, because the interface does not say
+                # which length ends the frame then
+                inside = self.frame_words or self.decoder.steps or self.decoder.pending
+                if self.dec_ctrl & DECODER_ENABLE and inside and data != self.frame_steps:
+                    raise ProgramError("FRAME_STEPS changed inside a frame")
                 self.frame_steps = data
             return True, 0 if write else self.frame_steps
+        if STAGE_POS <= address < STAGE_POS + TILES:
+            if write:
+                self.stage_pos[address - STAGE_POS] = data & 0x7
+            return True, 0 if write else self.stage_pos[address - STAGE_POS]
         if address == TOP_STATUS:
             return (False, 0) if write else (True, self.top_status())
         return False, 0
@@ -143,7 +157,8 @@ class Top:
         return len(self.fifos[index]) >= FIFO_DEPTH
 
     def stalled(self, stage):
-        return any(self.full(index) for index in range(stage, TILES))
+        return any(self.full(index) for index in range(TILES)
+                   if self.stage_pos[index] >= self.stage_pos[stage])
 
     def top_status(self):
         # Only meaningful when the streams have settled, as in a stage stuck on a full FIFO
@@ -152,19 +167,31 @@ class Top:
 
     # Streams
 
+    def _deliver(self, index, word):
+        """Word as it enters the input queue of tile index."""
+        if not self.dec_ctrl & DECODER_ENABLE or self.dec_ctrl & 0x7 != index:
+            return word
+
+        # Mark the first trellis step of each frame
+        first = self.frame_words == 0
+        self.frame_words += 1
+        if self.frame_words == self.frame_steps:
+            self.frame_words = 0
+        return word & ~FRAME_START | (FRAME_START if first else 0)
+
     def _route(self):
         moved = False
         for source in range(SAMPLE_SOURCE + 1):
-            destinations = [self.tiles[index] for index in range(TILES) if self.xbar_sel[index] == source]
+            destinations = [index for index in range(TILES) if self.xbar_sel[index] == source]
             to_result = (self.xbar_sel[RESULT_DESTINATION] == source
                          and not self.dec_ctrl & DECODED_RESULTS)
             if not destinations and not to_result:
                 continue
             words = self.samples if source == SAMPLE_SOURCE else self.fifos[source]
-            while words and all(len(tile.queue) < QUEUE_DEPTH for tile in destinations):
+            while words and all(len(self.tiles[index].queue) < QUEUE_DEPTH for index in destinations):
                 word = words.popleft()
-                for tile in destinations:
-                    tile.queue.append(word)
+                for index in destinations:
+                    self.tiles[index].queue.append(self._deliver(index, word))
                 if to_result:
                     self.results.append(word)
                 moved = True
@@ -174,9 +201,8 @@ class Top:
         if not self.dec_ctrl & DECODER_ENABLE or self.dec_ctrl & 0x7 != index:
             return
         words = self.decoder.take(*decision, self.frame_steps)
-        if words and not self.dec_ctrl & DECODED_RESULTS:
-            raise ProgramError("decoded words with DEC_CTRL bit 4 clear are not defined")
-        self.results.extend(words)
+        if self.dec_ctrl & DECODED_RESULTS:
+            self.results.extend(words)
 
     def run(self, limit=5_000_000, burst=1024):
         """Move words and issue instructions until nothing can move."""

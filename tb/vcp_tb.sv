@@ -24,6 +24,7 @@ module vcp_tb;
   localparam logic [15:0] DEC_CTRL = 16'h0010;
   localparam logic [15:0] FRAME_STEPS = 16'h0011;
   localparam logic [15:0] TOP_STATUS = 16'h0012;
+  localparam logic [15:0] STAGE_POS = 16'h0018;
 
   // tile registers
   localparam int TILES = 8;
@@ -744,6 +745,46 @@ module vcp_tb;
     ring_go();
   endtask
 
+  // count the RESET answers in the command bytes that the node sends on
+  int reset_answers = 0;
+  int answer_position = 0;
+  logic answer_previous = 1'b0;
+  logic [7:0] answer_node = '0;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      answer_position = (answer_previous && answer_position < 5) ? answer_position + 1 : 0;
+      if (answer_position == 0) answer_node = ring_out_data;
+      if (answer_position == 1 && answer_node == NODE && ring_out_data[7:4] == STATUS_RESET) reset_answers++;
+    end
+    answer_previous = ring_out_valid === 1'b1;
+  end
+
+  // Pull core_rst_n low across exactly `cycles` rising edges of core_clk. It falls on a falling edge of
+  // core_clk, `ring_edges` rising ring edges and then `core_edges` + 1 falling core edges after the next
+  // ring byte is offered.
+  task automatic core_pulse(input int cycles, input int ring_edges, input int core_edges);
+    @(posedge ring_in_valid);
+    repeat (ring_edges) @(posedge ring_clk);
+    repeat (core_edges + 1) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Pull ring_rst_n low across exactly `cycles` rising edges of ring_clk, from a point in the low half of
+  // ring_clk that moves against core_clk. Returning just after the next rising edge lets the agent offer
+  // the next byte at the third rising edge after the release, the first that the node must take.
+  task automatic ring_pulse(input int cycles, input int phase);
+    @(negedge ring_clk);
+    #(0.3 + 0.45 * phase);
+    ring_rst_n = 1'b0;
+    #(5.0 * cycles);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #0.1;
+  endtask
+
   // runs
 
   // The decoder's rate is taken from the result stream: the full 64-bit decoded words between the
@@ -879,6 +920,57 @@ module vcp_tb;
     finish_stream();
   endtask
 
+  // S1 and S2: a route from tile 3 back to tile 0, with the stage positions in route order. Tile 0 is
+  // released only once FIFO 3 is full, and out_ready stays low until FIFO 0 is full as well. Short
+  // releases of out_ready then stall tile 0 for about 20 cycles at a time, while it pops a word every
+  // cycle that it runs and FIFO 3 still holds words.
+  task automatic test_stall_routes();
+    logic [15:0] value;
+    int reads;
+    power_up();
+    load_case("reverse_route");
+    configure(int'(tile_address(0, CTRL)));
+    hold_results(1'b1);
+    note("stream reverse_route with tile 0 held and out_ready low");
+    stream_start(in_count);
+
+    // wait for FIFO 3 to fill
+    status_seen = '0;
+    for (reads = 0; reads < 20 && !status_seen[3]; reads++) sample_top_status();
+    note($sformatf("TOP_STATUS flags seen %04h, %0d input words taken", status_seen, in_index));
+    if (!status_seen[3]) fail("FIFO 3 did not fill with tile 0 held");
+    ring_write(tile_address(0, CTRL), 16'h0000);
+    ring_go();
+
+    // wait for FIFO 0 to fill behind it
+    for (reads = 0; reads < 20; reads++) begin
+      read_value(TOP_STATUS, value);
+      status_seen |= value;
+      if (value[0]) break;
+    end
+    note($sformatf("tile 0 released, TOP_STATUS %04h, %0d input words taken", value, in_index));
+    if (!value[0] || !value[9])
+      fail($sformatf("FIFO 0 did not fill behind a full FIFO 3 (TOP_STATUS %04h), the route is stuck", value));
+
+    // release out_ready for 1 to 4 cycles, then hold it low for 17 to 24
+    note("short releases of out_ready");
+    for (int i = 0; i < 16; i++) begin
+      hold_results(1'b0);
+      repeat (i % 4) @(posedge core_clk);
+      hold_results(1'b1);
+      repeat (16 + (5 * i) % 8) @(posedge core_clk);
+    end
+    hold_results(1'b0);
+    wait_results(expect_count, 2000);
+    finish_stream(100);
+
+    // positions return to the tile numbers
+    stream_stop();
+    core_reset(1'b0);
+    for (int t = 0; t < TILES; t++) ring_read(STAGE_POS + 16'(t), 16'(t), 16'hFFFF, STATUS_DONE, t == 0 ? 4 : 0);
+    ring_go();
+  endtask
+
   // R6: the ring handshake across resets of either domain
   task automatic test_ring_resets();
     logic [15:0] value;
@@ -953,9 +1045,14 @@ module vcp_tb;
     end
     poll_delay = 4;
 
-    // every tile's registers, restored by the core reset below
+    // Write the registers of tiles 0, 3, 5 and 6, whose numbers take every tile address bit both ways, so
+    // that the core reset below must restore them. Four tiles keep the run short, and the other runs load
+    // every tile.
     note("tile register map");
-    for (int t = 0; t < TILES; t++) tile_register_map(t);
+    tile_register_map(0);
+    tile_register_map(3);
+    tile_register_map(5);
+    tile_register_map(6);
     ring_go();
 
     // core reset with a request outstanding
@@ -965,6 +1062,7 @@ module vcp_tb;
     core_reset(1'b1, 1'b1);
     ring_poll(only(STATUS_ERROR), 1'b1, FRAME_STEPS);
     check_reset_values(1'b1);
+    short_ring_resets();
 
     // traffic through a ring reset
     load_case("passthrough", 1);
@@ -1021,6 +1119,85 @@ module vcp_tb;
     note("stream mac_mix");
     stream_start(in_count);
     finish_stream();
+    short_core_resets();
+  endtask
+
+  // S5: ring resets of 1 to 8 cycles, each after a completed write and followed by a request in the first
+  // cycle that the node must take. A reset of 4 cycles or more must act, so a POLL right after it answers
+  // NONE. The core keeps its registers, no write is repeated, and no stale request writes address 0.
+  task automatic short_ring_resets();
+    int lengths [6] = '{1, 2, 3, 4, 5, 8};
+    note("short ring resets");
+    for (int i = 0; i < 12; i++) begin
+      int cycles;
+      logic [15:0] written;
+      cycles = lengths[i % 6];
+      written = 16'h1000 + 16'(i);
+      ring_write(FRAME_STEPS, written);
+      if (i % 4 >= 2) ring_read(FRAME_STEPS, written);
+      ring_go();
+      ring_pulse(cycles, i % 5);
+      if (i % 2 == 0) ring_poll(cycles >= 4 ? only(STATUS_NONE) : only(STATUS_NONE) | only(STATUS_DONE));
+      ring_read(FRAME_STEPS, written);
+      ring_write(FRAME_STEPS, written ^ 16'h0F00);
+      ring_read(FRAME_STEPS, written ^ 16'h0F00);
+    end
+    ring_read(XBAR_SEL, 16'h000F);
+    ring_write(FRAME_STEPS, 16'h0000);
+    ring_go();
+  endtask
+
+  // S5: core resets of 1 to 8 cycles at varying phases against ring_clk, each after a completed write.
+  // Short packets that end after the command byte probe the node's answer around each reset, and start
+  // no request. A reset of 4 cycles or more must act. A shorter one may be missed by the synchronizer,
+  // and then the write before it stands and the node never answers RESET.
+  task automatic short_core_resets();
+    int lengths [6] = '{1, 2, 3, 4, 5, 8};
+    int acted;
+    acted = 0;
+    note("short core resets");
+
+    // Offer samples with no destination named, so that in_ready is 0 whenever a pulse starts. A pulse
+    // that acts empties the input register, and the stream then fills it again.
+    core_reset(1'b0);
+    for (int i = 0; i < 12; i++) begin
+      int cycles;
+      int answers;
+      logic [15:0] address;
+      logic [15:0] written;
+      logic [15:0] value;
+      cycles = lengths[i % 6];
+      address = XBAR_SEL + 16'(1 + i % 7);
+      written = 16'(i % 8);
+      stream_restarts++;
+      stream_start(in_count);
+      ring_write(address, written, STATUS_DONE, 4);
+      if (i % 2 == 1) ring_read(address, written);
+      ring_go();
+
+      // pulse the reset under the probes, then read back with retries while the node answers RESET
+      answers = reset_answers;
+      for (int probe = 0; probe < 4; probe++)
+        ring_packet(OP_READ, address, 16'h0000, only(STATUS_RESET) | only(STATUS_ACCEPTED), 2);
+      core_pulse(cycles, i % 3, (2 * i) % 9);
+      ring_read(address, 16'h0000, 16'h0000, STATUS_DONE, 10);
+      ring_go();
+      value = answer_data;
+      answers = reset_answers - answers;
+      note($sformatf("core reset of %0d cycles: XBAR_SEL[%0d] reads %04h, %0d RESET answers", cycles, address, value, answers));
+      if (value != 16'h000F && (cycles >= 4 || value != written))
+        fail($sformatf("XBAR_SEL[%0d] reads %04h after a core reset of %0d cycles, written %04h", address, value, cycles, written));
+      if ((value == 16'h000F) != (answers > 0))
+        fail($sformatf("%0d RESET answers around a core reset of %0d cycles that %s", answers, cycles,
+                       value == 16'h000F ? "acted" : "did not act"));
+      if (value == 16'h000F) acted++;
+
+      // a later write stands
+      ring_write(address, 16'((i + 3) % 8));
+      ring_read(address, 16'((i + 3) % 8));
+    end
+    ring_go();
+    note($sformatf("%0d of 12 short core resets acted", acted));
   endtask
 
   // Register map of a held tile: values that differ per tile, most read back, then addresses that must
@@ -1178,6 +1355,25 @@ module vcp_tb;
     finish_stream();
   endtask
 
+  // Frame starts and frames of 64 steps or fewer. The parts play in order with no reset between, so
+  // that every frame follows an earlier one in the survivor ring and the path metrics. Each part after
+  // the first only writes FRAME_STEPS while the streams are quiet.
+  task automatic test_frames_short_start();
+    string parts [5] = '{"frames_start", "frames_short_24", "frames_short_64", "frames_short_65", "frames_short_128"};
+    power_up();
+    set_back_pressure(4, 12);
+    foreach (parts[i]) begin
+      load_case(parts[i]);
+      configure();
+      stream_restarts++;
+      wait (restarts_seen == stream_restarts);
+      note($sformatf("stream %s", parts[i]));
+      stream_start(in_count);
+      finish_stream(300);
+      stream_stop();
+    end
+  endtask
+
   // one case from configuration to its last result word, under light back-pressure
   task automatic test_case(input string name, input int rotation, input int low_max, input int high_max);
     load_case(name, rotation);
@@ -1211,11 +1407,13 @@ module vcp_tb;
     if (test_name == "workload") test_workload();
     else if (test_name == "r1_result_hold") test_result_hold();
     else if (test_name == "r3_r4_mac_mix_stalls") test_stalls();
+    else if (test_name == "stall_routes") test_stall_routes();
     else if (test_name == "r5_sparse") test_sparse();
     else if (test_name == "r6_ring_resets") test_ring_resets();
     else if (test_name == "r7_core_resets") test_core_resets();
     else if (test_name == "r8_loader") test_loader();
     else if (test_name == "r9_frames") test_frames();
+    else if (test_name == "frames_short_start") test_frames_short_start();
     else if (test_name == "multicast") begin
       power_up();
       test_case("multicast", 2, 6, 12);

@@ -393,6 +393,7 @@ module vcp_tile
   logic [LANES-1:0][15:0] permute_vector_b;
   logic [LANES-1:0]       permute_mask;
   logic [63:0]            metrics;
+  logic                   metrics_start;
 
   always_ff @(posedge pipe_clk) begin
     if (reset) begin
@@ -426,7 +427,7 @@ module vcp_tile
     permute_mask <= mask;
   end
 
-  // Take the branch metrics from the word of an ACS with pop
+  // Take the branch metrics and the frame start bit from the word of an ACS with pop
   vcp_clock_gate u_metrics_gate (
     .clk         (pipe_clk),
     .enable      (advance && decode_valid && decode_acs && decode_instruction.pop),
@@ -436,6 +437,7 @@ module vcp_tile
 
   always_ff @(posedge metrics_clk) begin
     metrics <= decode_word[63:0];
+    metrics_start <= decode_word[64];
   end
 
   // Register file
@@ -492,6 +494,25 @@ module vcp_tile
     .result  (permuted_b)
   );
 
+  // Put start metrics in place of the operands at the first step of a frame
+  // The choice is made ahead of the operand registers, so the one-cycle ACS path does not see it.
+  logic                   start_metrics;
+  logic [LANES-1:0][15:0] operand_a;
+  logic [LANES-1:0][15:0] operand_b;
+
+  assign start_metrics = permute_tag.acs && metrics_start;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_start
+    logic        start_state;
+    logic [15:0] start_a;
+
+    // States 0 and 1 come from state 0, so only lanes 0 and 1 of block 0 start at 0
+    assign start_state = (permute_tag.index == 3'd0) && (l < 2);
+    assign start_a = start_state ? 16'h0000 : 16'h1000;
+    assign operand_a[l] = start_metrics ? start_a : permuted_a[l];
+    assign operand_b[l] = start_metrics ? 16'h1000 : permuted_b[l];
+  end
+
   // Operand registers
   logic                   execute1_valid;
   tag_t                   execute1_tag;
@@ -530,8 +551,8 @@ module vcp_tile
     execute1_write_all <= permute_write_all;
     execute1_write_masked <= permute_write_masked;
     execute1_accumulate <= permute_accumulate;
-    execute1_operand_a <= permuted_a;
-    execute1_operand_b <= permuted_b;
+    execute1_operand_a <= operand_a;
+    execute1_operand_b <= operand_b;
     execute1_mask <= permute_mask;
   end
 

@@ -22,13 +22,19 @@ module vcp_config #(
   output logic [35:0]  xbar_sel,
   output logic [4:0]   dec_ctrl,
   output logic [15:0]  frame_steps,
+  output logic [23:0]  stage_pos,
   input  logic [9:0]   top_status
 );
 
   logic        ring_rst_n_sync;
-  logic        core_ready;
-  logic        ring_ready;
-  logic        ring_ready_core;
+  logic        core_reset_flag;
+  logic        core_reset_flag_sync;
+  logic        core_reset_ack;
+  logic        core_reset_ack_sync;
+  logic        ring_reset_flag;
+  logic        ring_reset_flag_sync;
+  logic        ring_reset_ack;
+  logic        ring_reset_ack_sync;
   logic        request_toggle;
   logic        request_sync;
   logic        request_write;
@@ -57,26 +63,35 @@ module vcp_config #(
     .rst_n_sync  (ring_rst_n_sync)
   );
 
-  // Synchronize the toggles and resets
-  // Only these four signals cross. Request and answer fields are held registers that are read only after
+  // Synchronize the toggles and the reset handshakes
+  // Only these six signals cross. Request and answer fields are held registers that are read only after
   // their toggle has been synchronized.
   //
-  // A core reset moves the answer toggle only to answer a launched request with ERROR, and it leaves the
-  // seen copy level with the request toggle, so the next access never repeats the last one. A ring reset
-  // clears the request toggle only while the core side sees ring_ready low and copies the toggle, so a
-  // cleared toggle is never taken as a request. The core then levels its answer toggle once, and the ring
-  // node launches nothing until the answer toggle has caught up. When both resets overlap, the core reset
-  // takes priority on the core side and the ring_ready window still covers the cleared toggle.
-  vcp_sync2 u_core_ready_sync (
+  // Each domain raises its reset flag and keeps it until the other domain acknowledges, and that domain
+  // acknowledges only with its side of the toggle handshake idle. The node ends an outstanding request
+  // with ERROR on a core reset, and the core levels both of its toggle copies, so no request is repeated.
+  vcp_sync2 u_core_reset_flag_sync (
     .clk (ring_clk),
-    .d   (core_rst_n),
-    .q   (core_ready)
+    .d   (core_reset_flag),
+    .q   (core_reset_flag_sync)
   );
 
-  vcp_sync2 u_ring_ready_sync (
+  vcp_sync2 u_core_reset_ack_sync (
     .clk (core_clk),
-    .d   (ring_ready),
-    .q   (ring_ready_core)
+    .d   (core_reset_ack),
+    .q   (core_reset_ack_sync)
+  );
+
+  vcp_sync2 u_ring_reset_flag_sync (
+    .clk (core_clk),
+    .d   (ring_reset_flag),
+    .q   (ring_reset_flag_sync)
+  );
+
+  vcp_sync2 u_ring_reset_ack_sync (
+    .clk (ring_clk),
+    .d   (ring_reset_ack),
+    .q   (ring_reset_ack_sync)
   );
 
   vcp_sync2 u_request_sync (
@@ -95,52 +110,57 @@ module vcp_config #(
   vcp_ring_node #(
     .NODE_ID (NODE_ID)
   ) u_ring_node (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n_sync),
-    .ring_in_data    (ring_in_data),
-    .ring_in_valid   (ring_in_valid),
-    .ring_out_data   (ring_out_data),
-    .ring_out_valid  (ring_out_valid),
-    .core_ready      (core_ready),
-    .ring_ready      (ring_ready),
-    .request_toggle  (request_toggle),
-    .request_write   (request_write),
-    .request_address (request_address),
-    .request_data    (request_data),
-    .answer_sync     (answer_sync),
-    .answer_error    (answer_error),
-    .answer_data     (answer_data),
-    .request_launch  (request_launch),
-    .request_open    (request_open),
-    .answer_taken    (answer_taken)
+    .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_rst_n_sync),
+    .ring_in_data         (ring_in_data),
+    .ring_in_valid        (ring_in_valid),
+    .ring_out_data        (ring_out_data),
+    .ring_out_valid       (ring_out_valid),
+    .core_reset_flag_sync (core_reset_flag_sync),
+    .core_reset_ack       (core_reset_ack),
+    .ring_reset_flag      (ring_reset_flag),
+    .ring_reset_ack_sync  (ring_reset_ack_sync),
+    .request_toggle       (request_toggle),
+    .request_write        (request_write),
+    .request_address      (request_address),
+    .request_data         (request_data),
+    .answer_sync          (answer_sync),
+    .answer_error         (answer_error),
+    .answer_data          (answer_data),
+    .request_launch       (request_launch),
+    .request_open         (request_open),
+    .answer_taken         (answer_taken)
   );
 
   // Core side
   vcp_loader u_loader (
-    .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
-    .ring_ready          (ring_ready_core),
-    .request_sync        (request_sync),
-    .request_write       (request_write),
-    .request_address     (request_address),
-    .request_data        (request_data),
-    .answer_toggle       (answer_toggle),
-    .answer_error        (answer_error),
-    .answer_data         (answer_data),
-    .request_taken       (request_taken),
-    .register_write      (register_write),
-    .register_address    (register_address),
-    .register_write_data (register_write_data),
-    .register_readable   (register_readable),
-    .register_writable   (register_writable),
-    .register_read_data  (register_read_data),
-    .load_valid          (load_valid),
-    .load_write          (load_write),
-    .load_addr           (load_addr),
-    .load_data           (load_data),
-    .load_ack            (load_ack),
-    .load_error          (load_error),
-    .load_rdata          (load_rdata)
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_n),
+    .core_reset_flag      (core_reset_flag),
+    .core_reset_ack_sync  (core_reset_ack_sync),
+    .ring_reset_flag_sync (ring_reset_flag_sync),
+    .ring_reset_ack       (ring_reset_ack),
+    .request_sync         (request_sync),
+    .request_write        (request_write),
+    .request_address      (request_address),
+    .request_data         (request_data),
+    .answer_toggle        (answer_toggle),
+    .answer_error         (answer_error),
+    .answer_data          (answer_data),
+    .request_taken        (request_taken),
+    .register_write       (register_write),
+    .register_address     (register_address),
+    .register_write_data  (register_write_data),
+    .register_readable    (register_readable),
+    .register_writable    (register_writable),
+    .register_read_data   (register_read_data),
+    .load_valid           (load_valid),
+    .load_write           (load_write),
+    .load_addr            (load_addr),
+    .load_data            (load_data),
+    .load_ack             (load_ack),
+    .load_error           (load_error),
+    .load_rdata           (load_rdata)
   );
 
   vcp_top_regs u_top_regs (
@@ -155,7 +175,8 @@ module vcp_config #(
     .top_status   (top_status),
     .xbar_sel     (xbar_sel),
     .dec_ctrl     (dec_ctrl),
-    .frame_steps  (frame_steps)
+    .frame_steps  (frame_steps),
+    .stage_pos    (stage_pos)
   );
 
   // Handshake checks across the two domains

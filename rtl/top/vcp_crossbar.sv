@@ -6,6 +6,9 @@ module vcp_crossbar (
   input  logic              scan_en,
   input  logic [35:0]       xbar_sel,
   input  logic              result_decoded,
+  input  logic              decoder_enable,
+  input  logic [2:0]        acs_tile,
+  input  logic [15:0]       frame_steps,
   input  logic [8:0]        source_valid,
   input  logic [8:0][127:0] source_data,
   output logic [8:0]        source_pop,
@@ -26,6 +29,11 @@ module vcp_crossbar (
   logic [8:0]        ready;
   logic [8:0]        send;
   logic [8:0][127:0] selected;
+  logic [7:0]        acs_destination;
+  logic              acs_send;
+  logic              frame_first;
+  logic [15:0]       frame_word;
+  logic              frame_end;
 
   // Pick each destination's source
   for (genvar d = 0; d < 8; d++) begin : tile_select
@@ -60,11 +68,33 @@ module vcp_crossbar (
     assign send[d] = (choice[d] & source_pop) != '0;
   end
 
+  // Count the words of a frame delivered to the ACS tile
+  // A separate first flag keeps a frame that never ends (FRAME_STEPS of 0) from starting again when the
+  // word count wraps.
+  for (genvar d = 0; d < 8; d++) begin : acs_decode
+    assign acs_destination[d] = decoder_enable && acs_tile == 3'(d);
+  end
+
+  assign acs_send = (send[7:0] & acs_destination) != '0;
+  assign frame_end = frame_steps != 16'd0 && frame_word == frame_steps;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !decoder_enable) begin
+      frame_first <= 1'b1;
+      frame_word <= 16'd1;
+    end else if (acs_send) begin
+      frame_first <= frame_end;
+      frame_word <= frame_end ? 16'd1 : frame_word + 16'd1;
+    end
+  end
+
   // Serve each tile input
   for (genvar d = 0; d < 8; d++) begin : destination
     logic         credit_return;
     logic [2:0]   credit;
     logic         valid;
+    logic         word_start;
+    logic [127:0] word;
     logic         data_clk;
     logic [127:0] data;
 
@@ -95,8 +125,12 @@ module vcp_crossbar (
       .gated_clk(data_clk)
     );
 
+    // Mark the first step of a frame in bit 64 of the ACS tile's words
+    assign word_start = acs_destination[d] ? frame_first : selected[d][64];
+    assign word = {selected[d][127:65], word_start, selected[d][63:0]};
+
     always_ff @(posedge data_clk) begin
-      data <= selected[d];
+      data <= word;
     end
 
     assign tile_in_valid[d] = valid;

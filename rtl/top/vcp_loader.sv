@@ -3,7 +3,10 @@
 module vcp_loader (
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  logic         ring_ready,
+  output logic         core_reset_flag,
+  input  logic         core_reset_ack_sync,
+  input  logic         ring_reset_flag_sync,
+  output logic         ring_reset_ack,
   input  logic         request_sync,
   input  logic         request_write,
   input  logic [15:0]  request_address,
@@ -34,6 +37,9 @@ module vcp_loader (
   } state_t;
 
   state_t      state;
+  logic        core_reset_pending;
+  logic        reset_busy;
+  logic        level;
   logic        request_seen;
   logic        command_write;
   logic [15:0] command_address;
@@ -54,10 +60,43 @@ module vcp_loader (
   logic        answer_next_error;
   logic [15:0] answer_next_data;
 
+  // Record a core reset until the ring node has answered it
+  // The flag rises only once the node has withdrawn its answer to the last one, so a reset shorter than a
+  // ring cycle still gets a whole handshake.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_pending <= 1'b1;
+    end else if (core_reset_flag && core_reset_ack_sync) begin
+      core_reset_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((!core_rst_n || core_reset_pending) && !core_reset_ack_sync) begin
+      core_reset_flag <= 1'b1;
+    end else if (core_rst_n && core_reset_ack_sync) begin
+      core_reset_flag <= 1'b0;
+    end
+  end
+
+  // Answer a ring reset once this side is idle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ring_reset_ack <= 1'b0;
+    end else begin
+      ring_reset_ack <= ring_reset_flag_sync;
+    end
+  end
+
+  // Level the toggles while a reset handshake is open
+  // The seen copy follows the synchronized request toggle, so a toggle that moved before or during a reset
+  // is never taken as a request. The answer toggle follows it only once the node has dropped its request,
+  // so the node never takes the change for an answer.
+  assign reset_busy = !core_rst_n || core_reset_pending || ring_reset_flag_sync;
+  assign level = (core_reset_flag && core_reset_ack_sync) || ring_reset_flag_sync;
+
   // Take a new request
-  // The seen copy follows the synchronized toggle while either domain is in reset, so a toggle that
-  // moved because of a reset is never taken as a request.
-  assign request_taken = state == IDLE && ring_ready && request_sync != request_seen && answer_toggle == request_seen;
+  assign request_taken = state == IDLE && !reset_busy && request_sync != request_seen;
 
   always_ff @(posedge core_clk) begin
     if (request_taken) begin
@@ -93,7 +132,7 @@ module vcp_loader (
   assign tile_legal = tile_space && (command_write ? tile_writable : tile_readable);
 
   // Access a top register
-  assign decode_active = state == DECODE && ring_ready;
+  assign decode_active = state == DECODE && !reset_busy;
   assign register_write = decode_active && top_legal && command_write;
   assign register_address = command_address[4:0];
   assign register_write_data = command_data;
@@ -122,10 +161,10 @@ module vcp_loader (
   assign tile_rdata = load_rdata[16 * tile +: 16];
 
   // Sequence the request
-  // A ring reset abandons the request. A tile access already issued still completes in the tile, and its
-  // late acknowledge is ignored because the next request needs a whole ring packet to arrive.
+  // A reset of either domain abandons the request. A tile access already issued still completes in the
+  // tile, and its late acknowledge is ignored because the next request needs a whole handshake to arrive.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !ring_ready) begin
+    if (reset_busy) begin
       state <= IDLE;
       request_seen <= request_sync;
     end else if (request_taken) begin
@@ -143,23 +182,18 @@ module vcp_loader (
   end
 
   // Choose the answer
-  // During a core reset every launched request is answered at once with ERROR. After a ring reset the
-  // answer toggle is brought level with the seen copy, which the ring node waits for before it launches.
+  // A request cut off by a reset gets no answer here. The node ends it with ERROR after a core reset.
   always_comb begin
     answer_now = 1'b0;
     answer_next_error = 1'b1;
     answer_next_data = 16'h0000;
-    if (!core_rst_n) begin
-      answer_now = request_sync != answer_toggle;
-    end else if (ring_ready && state == IDLE) begin
-      answer_now = answer_toggle != request_seen;
-    end else if (ring_ready && state == DECODE) begin
+    if (!reset_busy && state == DECODE) begin
       answer_now = !tile_legal;
       answer_next_error = !top_legal;
       if (top_legal && !command_write) begin
         answer_next_data = register_read_data;
       end
-    end else if (ring_ready && state == WAIT) begin
+    end else if (!reset_busy && state == WAIT) begin
       answer_now = tile_ack;
       answer_next_error = tile_error;
       if (!tile_error && !command_write) begin
@@ -171,7 +205,7 @@ module vcp_loader (
   // Send the answer
   // Status and data change only together with the toggle, so they are stable whenever the ring samples them.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (level) begin
       answer_toggle <= request_sync;
     end else if (answer_now) begin
       answer_toggle <= request_seen;

@@ -9,8 +9,10 @@ module vcp_ring_node #(
   input  logic        ring_in_valid,
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
-  input  logic        core_ready,
-  output logic        ring_ready,
+  input  logic        core_reset_flag_sync,
+  output logic        core_reset_ack,
+  output logic        ring_reset_flag,
+  input  logic        ring_reset_ack_sync,
   output logic        request_toggle,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -54,7 +56,10 @@ module vcp_ring_node #(
   logic [15:0] poll_address;
   logic [3:0]  status;
   logic [7:0]  out_byte;
-  logic        reset_delayed_n;
+  logic        ring_reset_pending;
+  logic        ring_reset_flag_held;
+  logic        core_down;
+  logic        handshake_idle;
 
   // Count bytes within a packet
   assign byte_index = (previous_valid && previous_index != 3'd5) ? previous_index + 3'd1 : 3'd0;
@@ -86,7 +91,7 @@ module vcp_ring_node #(
       OP_POLL: status = last_status;
       OP_WRITE,
       OP_READ: begin
-        if (!core_ready) begin
+        if (core_down) begin
           status = STATUS_RESET;
         end else if (queued || waiting) begin
           status = STATUS_BUSY;
@@ -159,13 +164,48 @@ module vcp_ring_node #(
     end
   end
 
+  // Record a ring reset until the core has answered it
+  // The flag rises only once the core has withdrawn its answer to the last one, so every ring reset gets a
+  // whole handshake, however short it is.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_pending <= 1'b1;
+    end else if (ring_reset_flag && ring_reset_ack_sync) begin
+      ring_reset_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if ((!ring_rst_n || ring_reset_pending) && !ring_reset_ack_sync) begin
+      ring_reset_flag <= 1'b1;
+    end else if (ring_rst_n && ring_reset_ack_sync) begin
+      ring_reset_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_flag_held <= ring_reset_flag;
+  end
+
+  // Answer a core reset once this side has dropped its request
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_reset_ack <= 1'b0;
+    end else begin
+      core_reset_ack <= core_reset_flag_sync;
+    end
+  end
+
+  assign core_down = core_reset_flag_sync || core_reset_ack;
+  assign handshake_idle = !ring_reset_pending && !ring_reset_ack_sync && !core_down;
+
   // Launch requests and take answers
   // An accepted request is queued for one cycle so that the held request is stable before the toggle moves.
-  // It stays queued while the answer toggle has not caught up, which happens only after a ring reset.
+  // It stays queued until both reset handshakes are idle and the answer toggle has caught up.
   // Answers are taken between our packets, so that a poll reports status and data of one request.
   assign settled = request_toggle == answer_sync;
-  assign request_launch = queued && settled;
-  assign answer_taken = waiting && settled && !our_byte;
+  assign request_launch = queued && settled && handshake_idle;
+  assign answer_taken = waiting && settled && !our_byte && !core_down;
   assign request_open = waiting;
 
   always_ff @(posedge ring_clk) begin
@@ -174,6 +214,14 @@ module vcp_ring_node #(
       waiting <= 1'b0;
       last_status <= STATUS_NONE;
       last_data <= 16'h0000;
+    end else if (core_down) begin
+      // End the outstanding request with ERROR, since the core has dropped it or never saw it
+      if (accept || queued || waiting) begin
+        last_status <= STATUS_ERROR;
+        last_data <= 16'h0000;
+      end
+      queued <= 1'b0;
+      waiting <= 1'b0;
     end else begin
       if (accept) begin
         queued <= 1'b1;
@@ -192,17 +240,12 @@ module vcp_ring_node #(
     end
   end
 
-  // Delay the reset of the request toggle
-  // The core ignores the toggle while ring_ready is low. ring_ready falls one cycle before the toggle is
-  // cleared and rises at least one cycle after it. A ring cycle is longer than the one core cycle by which
+  // Clear the request toggle inside the ring reset handshake
+  // The core copies the toggle while it sees the flag. The toggle is cleared from the second cycle of the
+  // flag, and the flag falls at least one ring cycle later, which is longer than the core cycle by which
   // two synchronizers can disagree, so the core never takes the cleared toggle as a request.
   always_ff @(posedge ring_clk) begin
-    reset_delayed_n <= ring_rst_n;
-    ring_ready <= ring_rst_n && reset_delayed_n;
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (!reset_delayed_n) begin
+    if (ring_reset_flag && ring_reset_flag_held) begin
       request_toggle <= 1'b0;
     end else if (request_launch) begin
       request_toggle <= !request_toggle;

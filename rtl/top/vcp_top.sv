@@ -34,6 +34,7 @@ module vcp_top (
   logic [35:0]       xbar_sel;
   logic [4:0]        dec_ctrl;
   logic [15:0]       frame_steps;
+  logic [23:0]       stage_pos;
   logic [9:0]        top_status;
 
   logic [7:0]        tile_stall;
@@ -107,6 +108,7 @@ module vcp_top (
     .xbar_sel(xbar_sel),
     .dec_ctrl(dec_ctrl),
     .frame_steps(frame_steps),
+    .stage_pos(stage_pos),
     .top_status(top_status)
   );
 
@@ -171,6 +173,9 @@ module vcp_top (
     .scan_en(scan_en),
     .xbar_sel(xbar_sel),
     .result_decoded(dec_ctrl[4]),
+    .decoder_enable(dec_ctrl[3]),
+    .acs_tile(dec_ctrl[2:0]),
+    .frame_steps(frame_steps),
     .source_valid(source_valid),
     .source_data(source_data),
     .source_pop(source_pop),
@@ -189,8 +194,8 @@ module vcp_top (
     .core_rst_n(core_reset_n),
     .fifo_full(fifo_full),
     .survivor_full(survivor_full),
-    .decoder_enable(dec_ctrl[3]),
     .acs_tile(dec_ctrl[2:0]),
+    .stage_pos(stage_pos),
     .stall(tile_stall),
     .top_status(top_status)
   );
