@@ -32,6 +32,22 @@ signoff-function:
 clean:
 	rm -rf $(BUILD)/*
 
+# Both levels to GDS, then sign-off and the own scripts
+# Every step runs even when one before it fails, and the target fails at the
+# end if any did, so that one run shows every miss.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) tile-handoff || failed="$$failed tile-flow"; \
+	$(MAKE) top-final || failed="$$failed top-flow"; \
+	signoff run signoff/vcp_tile.toml --out $(BUILD)/signoff/vcp_tile || failed="$$failed signoff-tile"; \
+	signoff run signoff/vcp_top.toml --out $(BUILD)/signoff/vcp_top || failed="$$failed signoff-top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
+
 include scripts/checks.mk
 include scripts/signoff_scripts.mk
 

@@ -40,6 +40,19 @@ TILE_HOLD_MARGIN := 5
 export TILE_CTS_ROOT_BUFFER TILE_CTS_BUFFERS TILE_CTS_CLUSTER_SIZE TILE_CTS_CLUSTER_DIAMETER
 export TILE_SETUP_MARGIN TILE_HOLD_MARGIN
 
+# Chain order after the tree
+# A hop from QN to the next SI misses hold when the capture clock, derated late,
+# comes after the launch clock, derated early, by more than the clock-to-output
+# covers. Only the path below the two flops' common clock driver is derated, so
+# the walk prefers flops on the same branch. It accepts 2 um of extra wire for
+# each picosecond of hold shortfall at FF, about what one hold buffer and its
+# wire cost. The allowance is the clock-to-output at FF (28 ps) less the hold
+# time (7 ps), the hold uncertainty (10 ps) and a margin of 5 ps.
+TILE_SCAN_ORDER_WEIGHT := 2
+TILE_CLOCK_DERATE := 0.05
+TILE_SCAN_ORDER_ALLOWANCE := 6
+export TILE_SCAN_ORDER_WEIGHT TILE_CLOCK_DERATE TILE_SCAN_ORDER_ALLOWANCE
+
 # Routing, fill and stream settings
 # Capacity held back per layer at global route, so that long wires leave M2 and
 # M3 to pin access and climb to M4 and M5. Only the global router reads these.
@@ -133,15 +146,22 @@ tile-liberty:
 # Clock tree, port budgets from the tree, repair at both corners, then hold of the chains in shift
 TILE_CTS_STAMP = $(TILE_BUILD)/4_cts.stamp \
   --setting "$(TILE_CTS_ROOT_BUFFER) $(TILE_CTS_BUFFERS) $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_CLUSTER_DIAMETER)" \
-  --setting "$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
-  --output $(TILE_BUILD)/4_cts.odb \
-  $(TILE_BUILD)/3_place.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_GATE_LIBS) \
-  flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/tile/cts.tcl flow/tile/cts_shift.tcl
+  --setting "$(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_SCAN_ORDER_WEIGHT) $(TILE_CLOCK_DERATE) $(TILE_SCAN_ORDER_ALLOWANCE)" \
+  --output $(TILE_BUILD)/4_cts.odb --output $(TILE_BUILD)/scan_chains_cts.json \
+  $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/scan_chains.json $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_GATE_LIBS) \
+  flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/tile/cts.tcl flow/tile/scan_order.py \
+  flow/tile/cts_repair.tcl flow/tile/cts_shift.tcl
 
 tile-cts: tile-place tile-liberty
 	@if $(STAMP) check $(TILE_CTS_STAMP); then exit 0; fi; set -e; \
-	echo "cts: clock tree and repair"; \
-	$(TILE_ENV) $(call openroad_tcl,flow/tile/cts.tcl,$(TILE_BUILD)/4_1_cts.log); \
+	echo "cts: clock tree"; \
+	$(TILE_ENV) $(call openroad_tcl,flow/tile/cts.tcl,$(TILE_BUILD)/4_0_tree.log); \
+	echo "cts: scan chains in clock order"; \
+	$(TILE_ENV) $(OPENROAD) -no_splash -no_init -python -exit flow/tile/scan_order.py $(TILE_BUILD)/4_0_tree.odb \
+	  $(TILE_BUILD)/4_0_arrivals.txt $(TILE_BUILD)/4_0_tree_arrivals.txt $(TILE_BUILD)/scan_chains.json \
+	  $(TILE_BUILD)/4_0_scan.odb $(TILE_BUILD)/scan_chains_cts.json; \
+	echo "cts: repair"; \
+	$(TILE_ENV) $(call openroad_tcl,flow/tile/cts_repair.tcl,$(TILE_BUILD)/4_1_cts.log); \
 	cat $(TILE_BUILD)/4_cts.rpt; \
 	echo "cts: hold of the scan chains"; \
 	$(TILE_ENV) $(call openroad_tcl,flow/tile/cts_shift.tcl,$(TILE_BUILD)/4_2_shift.log); \

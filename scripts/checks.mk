@@ -18,7 +18,7 @@ xcheck-fault:
 SCAN_SHIFT_WORK ?= build/scan_shift
 SCAN_SHIFT_TIMEOUT ?= 10800
 SCAN_TILE_DB ?= build/vcp_tile/final.odb
-SCAN_TILE_CHAINS ?= build/vcp_tile/scan_chains.json
+SCAN_TILE_CHAINS ?= build/vcp_tile/scan_chains_cts.json
 SCAN_TOP_DB ?= build/vcp_top/final.odb
 SCAN_TOP_CHAINS ?= build/vcp_top/scan_chains.json
 

@@ -20,19 +20,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
-# Stall from the top's stall register, straight to the root gate
+# Stall, in_valid and load_valid from the top's registers beside the pins,
+# straight to a clock gate's enable
 [[timing.port]]
-name = "stall"
+name = ["stall", "in_valid", "load_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.020, 0.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Ports registered on both sides, half a period each
+# Ports registered on both sides, half a period each; inputs change no sooner
+# than a clock-to-output at FF
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.020, 0.540]
 output_ns = [0.0, 0.540]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

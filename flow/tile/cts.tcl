@@ -43,40 +43,26 @@ estimate_parasitics -placement
 report_clock_skew > $out/4_cts_skew_pre.rpt
 report_clock_latency > $out/4_cts_latency_pre.rpt
 
-# Port budgets from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-source flow/common/checks.tcl
-check_constrained
-
-# Setup at SS, hold at FF with margin
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin 0
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
-
-# Reports
-estimate_parasitics -placement
-with_output_to_variable summary {
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_clock_skew
-  report_clock_latency
-  report_design_area
+# Clock arrival of every scan flop at the fast corner, for the chain order
+set handle [open $out/4_0_arrivals.txt w]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  puts $handle "[file dirname [get_full_name $pin]] [get_property $pin arrival_min_rise]"
 }
-puts $summary
-set handle [open $out/4_cts.rpt w]
-puts $handle $summary
 close $handle
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/4_cts_worst.rpt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/4_cts_hold.rpt
-report_checks -path_delay max -through [get_pins u_root_gate.u_icg/ENA] -format full_clock > $out/4_cts_gates.rpt
-report_checks -path_delay max -through [get_pins u_intake_gate.u_icg/ENA] -format full_clock >> $out/4_cts_gates.rpt
 
-write_db $out/4_1_cts.odb
+# Clock arrival at the output of every clock buffer and gate
+set handle [open $out/4_0_tree_arrivals.txt w]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "no timing pin for the clock driver [[$driver getInst] getName]"
+  }
+  puts $handle "[[$driver getInst] getName] [get_property $pin arrival_min_rise]"
+}
+close $handle
+
+write_db $out/4_0_tree.odb

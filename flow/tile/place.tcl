@@ -16,8 +16,13 @@ check_constrained
 buffer_ports -inputs -outputs
 
 # Electrical repair
+# scan_en and test_mode are held by case analysis, and repair_design leaves a
+# constant net alone, so every scan enable would hang on one port. Their case
+# analysis is lifted for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Setup repair at SS
