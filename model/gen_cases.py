@@ -10,7 +10,7 @@ import numpy as np
 
 import programs
 import viterbi
-from vcp_isa import pack_word, signed16, OPCODES, PERMUTES, Instruction
+from vcp_isa import assemble, pack_word, signed16, OPCODES, PERMUTES, Instruction
 from vcp_tile import (CTRL, STATUS, LOOP_START, LOOP_END, LOOP_COUNT, MASK, STAGE, COMMIT, VREG,
                       START_PENALTY)
 from vcp_top import (Top, tile_address, XBAR_SEL, DEC_CTRL, FRAME_STEPS, TOP_STATUS,
@@ -70,8 +70,11 @@ class Case:
     def route(self, destination, source):
         self.write(XBAR_SEL + destination, source)
 
-    def load(self, tile, program):
-        """Instruction entries, loop registers and vector registers of one tile."""
+    def load(self, tile, program, lanes_down=False):
+        """Instruction entries, loop registers and vector registers of one tile.
+
+        With lanes_down, each vector register is written from its last lane to lane 0.
+        """
         staging = self.staging.setdefault(tile, [0, 0, 0])
         for entry, word in enumerate(program.words):
             parts = [word & 0xFFFF, (word >> 16) & 0xFFFF, word >> 32]
@@ -84,7 +87,8 @@ class Case:
         self.write(tile_address(tile, LOOP_END), program.loop_end)
         self.write(tile_address(tile, LOOP_COUNT), program.loop_count)
         for register, values in sorted(program.registers.items()):
-            for lane, value in enumerate(values):
+            lanes = list(enumerate(values))
+            for lane, value in reversed(lanes) if lanes_down else lanes:
                 self.write(tile_address(tile, VREG + 16 * register + lane), value)
 
         # A held tile never reports waiting, even when entry 0 pops from an empty queue
@@ -310,7 +314,9 @@ def case_mac_mix():
     generator = np.random.default_rng(3)
     case = Case("mac_mix")
     case.feed(random_words(generator, 24))
-    case.load(3, programs.mac_mix_program())
+    # Write lanes from the top down, so that a load write that also hits a higher lane leaves a
+    # wrong value behind
+    case.load(3, programs.mac_mix_program(), lanes_down=True)
     case.route(3, SAMPLE_SOURCE)
     case.route(RESULT_DESTINATION, 3)
     case.release(3)
@@ -333,7 +339,14 @@ def case_sparse():
     generator = np.random.default_rng(4)
     case = Case("sparse")
     case.feed(random_words(generator, 160))
-    case.load(4, programs.sparse_program())
+
+    # Entry 2 becomes a MOV that takes its word and drops it, and whose result entry 7 reads
+    program = programs.sparse_program()
+    replaced = "xor v2, v2, in.even, send"
+    if replaced not in program.source:
+        raise CaseError(f"sparse: the program no longer has '{replaced}'")
+    program.source = program.source.replace(replaced, "mov v2, v2.rotup, pop, send")
+    case.load(4, program)
     case.route(4, SAMPLE_SOURCE)
     case.route(RESULT_DESTINATION, 4)
     case.release(4)
@@ -492,7 +505,19 @@ def sequence_part(name):
     return lambda: frame_sequence()[name]
 
 
-def case_decode_long():
+# A long frame through a branch-metric tile, then a 448-step frame straight into the
+# add-compare-select tile with no reset between. The testbench holds out_ready low
+# through the second frame. The result path takes three decoded words, so blocks 3 to
+# 6 stay in the survivor ring, and the ring fills as the writer reaches the end of
+# block 6 with the frame's last step still in the tile's pipeline. The metric tile is
+# loaded with a HALT and moved above the add-compare-select tile in the stage order,
+# and the testbench releases it during that stall.
+
+HOLD_FRAME_STEPS = 448
+
+
+@functools.lru_cache(maxsize=None)
+def decode_parts():
     generator = np.random.default_rng(8)
     steps = 1000
     bits = frame_bits(generator, steps)
@@ -509,7 +534,37 @@ def case_decode_long():
     results = case.finish((steps + 63) // 64)
     metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in soft]
     check_decoding(case.name, results, [bits], metrics)
-    return case, results
+    parts = {"decode_long": (case, results)}
+
+    # Replace the metric program by a HALT at entry 0, leaving the tile held
+    part = case.next_part("decode_hold")
+    part.write(tile_address(2, CTRL), 1)
+    word = assemble("halt\n")[0]
+    staging = part.staging[2]
+    for place in range(3):
+        value = (word >> (16 * place)) & 0xFFFF
+        if value != staging[place]:
+            part.write(tile_address(2, STAGE + place), value)
+            staging[place] = value
+    part.write(tile_address(2, COMMIT), 0)
+
+    # Feed the add-compare-select tile directly, from a stage below the halted tile
+    part.route(2, NO_SOURCE)
+    part.route(3, SAMPLE_SOURCE)
+    part.write(STAGE_POS + 3, 1)
+    part.write(FRAME_STEPS, HOLD_FRAME_STEPS)
+    frame = frame_bits(generator, HOLD_FRAME_STEPS)
+    soft = viterbi.soft_values(viterbi.encode(frame), 64, 40.0, generator, limit=2047)
+    part.feed(metric_words(soft))
+    results = part.finish(HOLD_FRAME_STEPS // 64)
+    metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in soft]
+    check_decoding(part.name, results, [frame], metrics)
+    parts["decode_hold"] = (part, results)
+    return parts
+
+
+def decode_part(name):
+    return lambda: decode_parts()[name]
 
 
 def case_multicast():
@@ -577,12 +632,14 @@ def case_loader():
     Tile 0 sends a word every cycle and nothing reads FIFO 0, so the FIFO fills and
     stage 0 stalls for good. A hold then leaves tile 0 held but never drained,
     because the stall keeps its instructions in flight. Tile 0 stays that way for
-    the rest of the run. Tile 2 is released with nothing routed to it, so it
-    sleeps on its first pop.
+    the rest of the case. Its words count up by one in every lane, so that the
+    testbench can drain FIFO 0 afterwards and find a lost or repeated word. Tile 2
+    is released with nothing routed to it, so it sleeps on its first pop.
     """
     generator = np.random.default_rng(10)
-    flood = programs.TileProgram("flood", "nop v0, send\n", 0, 0, 0,
-                                 {0: [0x0F0F, 0x1E1E, 0x2D2D, 0x3C3C, 0x4B4B, 0x5A5A, 0x6969, 0x7878]})
+    counters = [f"movi v{register}, {register}" for register in range(5)]
+    steps = [f"add v{register}, v{register}, v5, send" for register in range(5)]
+    flood = programs.TileProgram("flood", "\n".join(["movi v5, 5"] + counters + steps) + "\n", 6, 10, 0)
     case = Case("loader")
     case.feed(complex_words(generator.integers(-8000, 8000, 64) + 1j * generator.integers(-8000, 8000, 64)))
     case.read(TOP_STATUS, value=0)
@@ -660,7 +717,8 @@ CASES = {
     "frames_short_64": sequence_part("frames_short_64"),
     "frames_short_65": sequence_part("frames_short_65"),
     "frames_short_128": sequence_part("frames_short_128"),
-    "decode_long": case_decode_long,
+    "decode_long": decode_part("decode_long"),
+    "decode_hold": decode_part("decode_hold"),
     "multicast": case_multicast,
     "loader": case_loader,
     "reverse_route": case_reverse_route,

@@ -172,8 +172,8 @@ module vcp_tb;
   int expect_count = 0;
 
   // Tiles are identical, so a case can run on other tiles: tile t becomes tile (t + rotation) mod 8
-  // in the tile register addresses, the crossbar's tile destinations and FIFO sources, DEC_CTRL and
-  // the FIFO flags of TOP_STATUS.
+  // in the tile register addresses, the crossbar's tile destinations and FIFO sources, DEC_CTRL,
+  // the STAGE_POS addresses and the FIFO flags of TOP_STATUS.
   function automatic logic [39:0] rotated(input logic [39:0] line, input int rotation);
     logic [15:0] address;
     logic [15:0] data;
@@ -183,6 +183,8 @@ module vcp_tb;
       address = tile_address((int'(address[11:9]) + rotation) % TILES, int'(address[8:0]));
     if (address <= 16'h0008 && data[3:0] < 4'd8) data[3:0] = 4'((int'(data[3:0]) + rotation) % TILES);
     if (address < 16'h0008) address = 16'((int'(address) + rotation) % TILES);
+    if (address >= STAGE_POS && address < STAGE_POS + 16'(TILES))
+      address = STAGE_POS + 16'((int'(address - STAGE_POS) + rotation) % TILES);
     if (address == DEC_CTRL) data[2:0] = 3'((int'(data[2:0]) + rotation) % TILES);
     if (address == TOP_STATUS) data[7:0] = 8'({data[7:0], data[7:0]} >> (TILES - rotation));
     return {line[39:32], address, data};
@@ -251,6 +253,9 @@ module vcp_tb;
   bit ready_level = 1'b1;
   logic [31:0] stream_random = 32'h1234_5678;
   longint last_move = 0;
+  bit count_check = 1'b0;
+  int count_words = 0;
+  logic [127:0] count_last = '0;
   longint out_cycle [0:WORDS-1];
   real out_time [0:WORDS-1];
 
@@ -294,6 +299,17 @@ module vcp_tb;
       end
       ready_left--;
       out_ready = ready_level;
+    end
+
+    // words that count up by one in every lane, with none lost or repeated
+    if (count_check && out_valid && out_ready) begin
+      logic [127:0] next;
+      for (int l = 0; l < 8; l++) next[16 * l +: 16] = count_last[16 * l +: 16] + 16'd1;
+      if (count_words > 0 && out_data != next)
+        fail($sformatf("counting word %0d is %032h after %032h", count_words, out_data, count_last));
+      count_last = out_data;
+      count_words++;
+      last_move = cycle;
     end
 
     // check each result word as it moves
@@ -390,6 +406,7 @@ module vcp_tb;
   logic [7:0] tx_bytes [0:11];
   logic [7:0] rx_bytes [0:11];
   int poll_delay = 4;
+  int reset_delay = 0;
   int requests = 0;
   int polls_sent = 0;
 
@@ -445,7 +462,7 @@ module vcp_tb;
       if (i == core_reset_byte) begin
         fork
           begin
-            @(negedge core_clk);
+            repeat (1 + reset_delay) @(negedge core_clk);
             core_rst_n = 1'b0;
           end
         join_none
@@ -741,6 +758,7 @@ module vcp_tb;
       ring_read(tile_address(t, LOOP_COUNT), 16'h0000);
       ring_read(tile_address(t, MASK), 16'h00FF, 16'h00FF);
       for (int i = 0; i < 3; i++) ring_read(tile_address(t, STAGE0 + i), 16'h0000, i == 2 ? 16'h0FFF : 16'hFFFF);
+      ring_read(tile_address(t, VREG + 16 * (11 - t) + LANES + t), 16'h0000, 16'h0000, STATUS_ERROR);
     end
     ring_go();
   endtask
@@ -846,6 +864,10 @@ module vcp_tb;
       if (cycle - hold_start > 5000 && taken < 0) taken = in_index;
       sample_top_status();
     end
+
+    // The stalled add-compare-select tile still answers, with a full input queue
+    ring_read(tile_address(7, STATUS), 16'h0400, 16'h070F);
+    ring_go();
     note($sformatf("input stopped at word %0d of %0d, TOP_STATUS flags seen %04h", in_index, in_count, status_seen));
     if (in_index >= in_count || in_index != taken) fail("input words were still taken at the end of the hold");
     if (!status_seen[8]) fail($sformatf("TOP_STATUS never showed the survivor ring full during the hold (flags seen %04h)", status_seen));
@@ -857,6 +879,45 @@ module vcp_tb;
     repeat (1500) @(posedge core_clk);
     hold_results(1'b0);
     finish_stream();
+    stream_stop();
+    survivor_full_stall();
+  endtask
+
+  // A 448-step frame on the same tiles with out_ready low, so that the survivor ring fills with the
+  // frame's last step in the add-compare-select tile's pipeline. While that stall lasts, the halted
+  // tile above it in the stage order must run, and the add-compare-select tile is held. Once
+  // out_ready returns, the held tile must still drain the step into the survivor ring.
+  task automatic survivor_full_stall();
+    int acs;
+    int above;
+    logic [15:0] value;
+    acs = 7;
+    above = 6;
+    load_case("decode_hold", 4);
+    configure();
+    hold_results(1'b1);
+    stream_restarts++;
+    wait (restarts_seen == stream_restarts);
+    note("stream decode_hold with out_ready low");
+    stream_start(in_count);
+    while (in_index < in_count) @(posedge core_clk);
+    for (int reads = 0; ; reads++) begin
+      read_value(TOP_STATUS, value);
+      if (value[8]) break;
+      if (reads >= 20) fail($sformatf("survivor ring not full at the end of decode_hold (TOP_STATUS %04h)", value));
+    end
+
+    note($sformatf("survivor ring full, release tile %0d and hold tile %0d", above, acs));
+    ring_write(tile_address(above, CTRL), 16'h0000);
+    ring_read(tile_address(above, STATUS), 16'h0006, 16'h0007);
+    ring_write(tile_address(acs, CTRL), 16'h0001);
+    ring_read(TOP_STATUS, 16'h0300, 16'h0300);
+    ring_go();
+    hold_results(1'b0);
+    wait_results(expect_count, 3000);
+    finish_stream(100);
+    ring_read(tile_address(acs, STATUS), 16'h0003, 16'h0003);
+    ring_go();
   endtask
 
   // R3 and R4: MAC and single-cycle instructions back to back. The result route is written only after
@@ -877,6 +938,10 @@ module vcp_tb;
     status_seen = '0;
     sample_top_status();
     note($sformatf("input stopped at word %0d of %0d, TOP_STATUS %04h", in_index, in_count, status_seen));
+
+    // The stalled tile still answers, with a full input queue
+    ring_read(tile_address(4, STATUS), 16'h0400, 16'h070F);
+    ring_go();
     if (out_index != 0) fail("result words left with no destination named");
     if (!status_seen[top_shadow[8][2:0]] || !status_seen[9])
       fail($sformatf("FIFO %0d did not fill and stall with no destination named (TOP_STATUS %04h)", top_shadow[8][2:0], status_seen));
@@ -886,7 +951,13 @@ module vcp_tb;
     ring_go();
     note("result route written, random back-pressure");
     status_seen = '0;
-    while (out_index < expect_count) sample_top_status();
+
+    // Read the tile as well, mostly while its input queue is full
+    while (out_index < expect_count) begin
+      sample_top_status();
+      ring_read(tile_address(4, STATUS), 16'h0000, 16'h0001);
+      ring_go();
+    end
     finish_stream();
     note($sformatf("TOP_STATUS flags seen %04h", status_seen));
     if (!status_seen[9]) fail($sformatf("back-pressure never stalled a stage (TOP_STATUS flags seen %04h)", status_seen));
@@ -1120,6 +1191,41 @@ module vcp_tb;
     stream_start(in_count);
     finish_stream();
     short_core_resets();
+    resets_under_tile_reads();
+  endtask
+
+  // Core resets that start 1 to 18 core cycles after the last byte of a tile read. The read must end
+  // with ERROR, or with DONE and the value written before it. The write ahead of each read answers
+  // DONE with data 0, which a read answered too early would repeat.
+  task automatic resets_under_tile_reads();
+    int done;
+    int refused;
+    done = 0;
+    refused = 0;
+    note("core resets against tile reads");
+    for (int delay = 0; delay < 18; delay++) begin
+      int tile;
+      logic [15:0] value;
+      tile = (3 * delay) % TILES;
+      value = 16'h00A5 ^ 16'(delay);
+      ring_write(tile_address(tile, MASK), value, STATUS_DONE, 4);
+      ring_go();
+      reset_delay = delay;
+      ring_packet(OP_READ, tile_address(tile, MASK), 16'h0000, only(STATUS_ACCEPTED), 6, 6);
+      ring_go();
+      reset_delay = 0;
+      wait (core_rst_n == 1'b0);
+      repeat (8) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      ring_poll(only(STATUS_DONE) | only(STATUS_ERROR), 1'b1, tile_address(tile, MASK));
+      ring_go();
+      if (reply_status == STATUS_DONE && echo_data != value)
+        fail($sformatf("tile read under a core reset %0d cycles after its last byte gave %04h, written %04h", delay + 1, echo_data, value));
+      if (reply_status == STATUS_DONE) done++;
+      else refused++;
+    end
+    note($sformatf("%0d tile reads completed and %0d ended with ERROR", done, refused));
+    if (done == 0 || refused == 0) fail("core resets against tile reads never fell both before and after the answer");
   endtask
 
   // S5: ring resets of 1 to 8 cycles, each after a completed write and followed by a request in the first
@@ -1276,6 +1382,10 @@ module vcp_tb;
     power_up();
     load_case("loader", 5);
     configure();
+
+    // The case releases tile 2 with nothing routed to it, so it waits at entry 0
+    ring_read(tile_address(7, STATUS), 16'h000A, 16'h07FF);
+    ring_go();
     spread = 12000 / (in_count > 0 ? in_count : 1);
     set_gaps(0, spread);
     set_back_pressure(40, 20);
@@ -1329,6 +1439,31 @@ module vcp_tb;
     ring_read(tile_address(held, VREG + 16 * 12), 16'h0000, 16'h0000, STATUS_ERROR);
     ring_read(tile_address(held, VREG + LANES), 16'h0000, 16'h0000, STATUS_ERROR);
     ring_go();
+    drain_counting_fifo(5);
+  endtask
+
+  // Drain the FIFO of the held and stalled counting tile through the result stream. Single-cycle
+  // pulses of out_ready, every 8 and then every 9 cycles, let the tile move one cycle at a time and
+  // then leave it stalled, held and drained for stretches of either parity. Once drained, it must
+  // send nothing more.
+  task automatic drain_counting_fifo(input int tile);
+    checking = 1'b0;
+    count_words = 0;
+    count_check = 1'b1;
+    hold_results(1'b1);
+    ring_write(XBAR_SEL + 16'd8, 16'(tile));
+    ring_go();
+    note($sformatf("drain FIFO %0d of the held tile with pulses of out_ready", tile));
+    for (int i = 0; i < 40; i++) begin
+      hold_results(1'b0);
+      hold_results(1'b1);
+      repeat (i < 20 ? 6 : 7) @(posedge core_clk);
+    end
+    hold_results(1'b0);
+    do @(posedge core_clk); while (cycle - last_move < 200);
+    count_check = 1'b0;
+    note($sformatf("%0d counting words drained", count_words));
+    if (count_words < 64) fail($sformatf("only %0d words drained from a full FIFO", count_words));
   endtask
 
   // R9: a short frame, one that is not a multiple of 64 steps, and two frames back to back
