@@ -15,8 +15,10 @@ OWN_FLAT = $(PYTHON) scripts/flat_timing/flat_timing.py --top-out $(OWN_TOP_OUT)
 OWN_SKEW = $(PYTHON) scripts/clock_tree/clock_tree.py --flat $(OWN_WORK)/flat_timing
 OWN_VT = $(PYTHON) scripts/vt_share.py --netlist vcp_tile=$(OWN_TILE_OUT)/layout/final.v \
   --netlist vcp_top=$(OWN_TOP_OUT)/layout/final.v
+# Views without a clock tree need ideal clocks: OWN_POWER_ARGS=--ideal-clock-slew 50
+OWN_POWER_ARGS ?=
 OWN_POWER = $(PYTHON) scripts/power_ratio/power_ratio.py --top-out $(OWN_TOP_OUT) --tile-out $(OWN_TILE_OUT) \
-  --work $(OWN_WORK)/power_ratio --threads $(OWN_POWER_THREADS)
+  --work $(OWN_WORK)/power_ratio --threads $(OWN_POWER_THREADS) $(OWN_POWER_ARGS)
 
 # Setup and hold of the top with all eight tiles
 flat-timing:

@@ -26,6 +26,7 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 LIMIT_PCT = 15.0
+TABLE_SLEW_PS = 320.0
 LEAD_NS = 10.0
 TILES = [f"u_tile_{i}" for i in range(8)]
 LOCK = threading.Lock()
@@ -320,15 +321,16 @@ def escape(name):
 def window_power(args, work, window, saif):
     # Power of one window in sta, standard cells apart from macros
     reports = work / window
-    reports.mkdir(exist_ok=True)
+    reports.mkdir(parents=True, exist_ok=True)
     driver = reports / "run.tcl"
     driver.write_text(f"if {{[catch {{source {HERE / 'window_power.tcl'}}} message]}} {{\n"
                       f"  puts \"power_ratio error: $message\"\n  exit 1\n}}\n")
     env = dict(os.environ, POWER_WINDOW=window, POWER_REPORTS=str(reports),
                POWER_LIBS=" ".join(map(str, kit_libs(args.corner))), POWER_TOP="vcp_top",
                POWER_TOP_NETLIST=str(args.top_netlist), POWER_TILE_NETLIST=str(args.tile_netlist),
-               POWER_TOP_SPEF=str(args.top_spef), POWER_TILE_SPEF=str(args.tile_spef), POWER_TILES=" ".join(TILES),
-               POWER_SDC=str(ROOT / args.sdc), POWER_SAIF=str(saif), POWER_SCOPE=args.scope)
+               POWER_TOP_SPEF=str(args.top_spef), POWER_TILE_SPEF=str(args.tile_spef), POWER_TILES=" ".join(args.tiles),
+               POWER_SDC=str(ROOT / args.sdc), POWER_SAIF=str(saif or ""), POWER_SCOPE=args.scope,
+               POWER_IDEAL_CLOCK_SLEW="" if args.ideal_clock_slew is None else f"{args.ideal_clock_slew:g}")
     text = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(driver)], reports / "sta.log",
                args.timeout, f"sta for the {window} window", cwd=ROOT, env=env)
     for line in text.splitlines():
@@ -337,7 +339,41 @@ def window_power(args, work, window, saif):
                 print(line, flush=True)
     if f"power_ratio {window}: done" not in text:
         raise CheckError(f"sta stopped early for the {window} window, see {reports / 'sta.log'}")
-    return read_groups(reports / "power.rpt"), read_annotation(reports / "annotation.rpt")
+    if saif is None:
+        return read_clocks(reports / "clocks.rpt")
+    return (read_groups(reports / "power.rpt"), read_annotation(reports / "annotation.rpt"),
+            read_tiles(reports / "tiles.rpt", args.tiles))
+
+
+def read_clocks(path):
+    # Worst clock pin slew in ps, or None for ideal clocks
+    try:
+        fields = path.read_text().split()
+    except OSError as problem:
+        raise CheckError(f"cannot read {path}: {problem}")
+    try:
+        if fields[0] == "ideal" and len(fields) == 2:
+            return None, None
+        if fields[0] == "propagated" and len(fields) == 3:
+            return float(fields[1]), fields[2]
+    except ValueError:
+        pass
+    raise CheckError(f"{path}: unparsed line {' '.join(fields)!r}")
+
+
+def read_tiles(path, tiles):
+    # Total power of each tile instance (W)
+    powers = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        try:
+            powers[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: unparsed line {line!r}")
+    missing = [tile for tile in tiles if tile not in powers]
+    if missing:
+        raise CheckError(f"{path}: no power for {', '.join(missing)}")
+    return powers
 
 
 def read_groups(path):
@@ -380,6 +416,11 @@ def main():
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--sdc", default="constraints/vcp_top.func.sdc")
     parser.add_argument("--scope", default="power_window/bench/dut", help="the design's scope in the SAIF files")
+    parser.add_argument("--tiles", nargs="+", default=TILES, help="tile instances of the top")
+    parser.add_argument("--ideal-clock-slew", type=float, metavar="PS",
+                        help="ideal clocks with this transition, for views without a clock tree (an estimate)")
+    parser.add_argument("--most-clock-slew", type=float, default=TABLE_SLEW_PS,
+                        help="highest propagated slew at a clock pin in ps, the end of the kit's power tables")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="highest idle to load ratio in percent")
     parser.add_argument("--least-annotated", type=float, default=95.0, help="least share of pins with activity")
     parser.add_argument("--threads", type=int, default=4, help="threads of the build")
@@ -403,11 +444,13 @@ def main():
         for path in (args.top_netlist, args.tile_netlist, args.top_spef, args.tile_spef):
             if not path.is_file():
                 raise CheckError(f"no file {path}")
-        # Build, or take the bench built before on the same netlists
+
+        # Cell models, or the bench built before on the same netlists
         binary = args.work / "obj/bench"
         sources = [args.top_netlist, args.tile_netlist, *(ROOT / name for name in BENCH), HERE / "power_window.sv"]
-        if args.reuse_build and binary.is_file() and \
-                all(binary.stat().st_mtime > source.stat().st_mtime for source in sources):
+        reuse = args.reuse_build and binary.is_file() and \
+            all(binary.stat().st_mtime > source.stat().st_mtime for source in sources)
+        if reuse:
             say(f"reusing {binary}")
         else:
             if args.work.exists():
@@ -415,6 +458,23 @@ def main():
             args.work.mkdir(parents=True)
             used = masters(args.top_netlist) | masters(args.tile_netlist)
             models = cell_models(args.work, kit_libs(args.corner), used, args.timeout)
+
+        # Check the clock slews before the long build
+        # Clock pin power beyond the last slew of the tables is extrapolated. On views without a clock tree
+        # that gave tens of times the tabled energy, most of it on the ungated clock pins.
+        say("checking the clock slews")
+        slew, pin = window_power(args, args.work, "clocks", None)
+        if slew is None:
+            say(f"ideal clocks with a transition of {args.ideal_clock_slew:g} ps, so every figure is an estimate")
+        elif slew > args.most_clock_slew:
+            raise CheckError(f"a clock pin sees a slew of {slew:.0f} ps ({pin}), above the {args.most_clock_slew:g} ps "
+                             "that the power tables reach, so the views have no clock tree; give "
+                             "--ideal-clock-slew for an estimate")
+        else:
+            say(f"worst clock pin slew {slew:.0f} ps ({pin})")
+
+        # Build the bench
+        if not reuse:
             binary = build(args, args.work, models)
 
         # Run the workload whole for its windows
@@ -454,10 +514,15 @@ def main():
 
     # Standard cells alone
     cells = {}
-    for window, (groups, annotated) in powers.items():
+    for window, (groups, annotated, tiles) in powers.items():
         cells[window] = groups["Total"] - groups["Macro"] - groups["Pad"]
         say(f"{window}: standard cells {cells[window] * 1e3:.4f} mW, macros {groups['Macro'] * 1e3:.4f} mW, "
             f"{annotated:.1f}% of pins annotated")
+        say(f"{window}: sequential {groups['Sequential'] * 1e3:.4f} mW, clock {groups['Clock'] * 1e3:.4f} mW, "
+            f"combinational {groups['Combinational'] * 1e3:.4f} mW")
+        say(f"{window}: tiles {sum(tiles.values()) * 1e3:.4f} mW (" +
+            ", ".join(f"{tile} {power * 1e3:.3f}" for tile, power in tiles.items()) +
+            f"), top {(cells[window] - sum(tiles.values())) * 1e3:.4f} mW")
         print(f"FIGURE stdcell_power_mw_{window} {cells[window] * 1e3:.4f}")
         if annotated < args.least_annotated:
             say(f"FAIL: the {window} window annotates {annotated:.1f}% of the pins, "
@@ -469,10 +534,11 @@ def main():
     ratio = 100.0 * cells["idle"] / cells["load"]
     print(f"FIGURE idle_to_load_pct {ratio:.2f}")
     print(f"FIGURE power_ratio_seconds {time.time() - started:.0f}", flush=True)
+    kind = "estimated with ideal clocks" if args.ideal_clock_slew is not None else "measured"
     if ratio > args.limit:
-        say(f"FAIL: idle power is {ratio:.2f}% of full load, above {args.limit:g}%")
+        say(f"FAIL: idle power is {ratio:.2f}% of full load, {kind}, above {args.limit:g}%")
         return 1
-    say(f"PASS: idle power is {ratio:.2f}% of full load")
+    say(f"PASS: idle power is {ratio:.2f}% of full load, {kind}")
     return 0
 
 

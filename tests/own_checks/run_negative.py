@@ -49,6 +49,11 @@ def cases(work):
           "--tile-out", f"{CASES}/power_ratio/unknown_cell", "--work", str(work / "power_unknown_cell"),
           "--threads", "1"],
          2, "no model for cell MYSTERY_CELL_ASAP7_75t_R"),
+        ("power_ratio, clock pins without a tree",
+         [python, "scripts/power_ratio/power_ratio.py", "--top-out", f"{CASES}/power_ratio/no_clock_tree/top",
+          "--tile-out", f"{CASES}/power_ratio/no_clock_tree/tile", "--sdc", f"{CASES}/power_ratio/no_clock_tree/func.sdc",
+          "--tiles", "u_tile_0", "--work", str(work / "power_no_clock_tree"), "--threads", "1"],
+         2, "above the 320 ps that the power tables reach"),
     ]
 
 
