@@ -61,13 +61,18 @@ top-floorplan: top-synth
 	grep '^scan_swap' $(TOP_BUILD)/logs/2_5_scan.log; \
 	$(STAMP) commit $(TOP_BUILD)/2_floorplan.stamp
 
-# Global placement and scan chains through the tiles
+# Port registers, global placement and scan chains through the tiles
 TOP_GLOBAL_STAMP = $(TOP_BUILD)/3_global.stamp --setting '$(TOP_PLACE_DENSITY) $(TOP_SYNC_FIRST_STAGE)' \
   --output $(TOP_BUILD)/3_2_scan.odb --output $(TOP_BUILD)/scan_chains.json \
-  $(TOP_BUILD)/2_5_scan.odb $(TOP_TIMING_INPUTS) $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan_stitch.py
+  $(TOP_BUILD)/2_5_scan.odb $(TOP_TIMING_INPUTS) $(TOP_FLOW)/port_registers.py $(TOP_FLOW)/global_place.tcl \
+  $(TOP_FLOW)/scan_stitch.py
 
 top-global: top-floorplan
 	@if $(STAMP) check $(TOP_GLOBAL_STAMP); then exit 0; fi; set -e; \
+	echo "global: port registers beside their pins"; \
+	$(TOP_OPENROAD) -python -exit $(TOP_FLOW)/port_registers.py $(TOP_BUILD)/2_5_scan.odb $(TOP_BUILD)/3_0_ports.odb \
+	  > $(TOP_BUILD)/logs/3_0_ports.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/3_0_ports.log; exit 1; }; \
+	grep '^port_registers' $(TOP_BUILD)/logs/3_0_ports.log; \
 	echo "global: timing-driven placement"; \
 	$(TOP_ENV) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(call openroad_tcl,$(TOP_FLOW)/global_place.tcl,$(TOP_BUILD)/logs/3_1_global.log); \
@@ -104,8 +109,9 @@ TOP_HOLD_MARGIN := 5
 
 # Routing, fill and stream settings
 # Detailed routing keeps 8 threads on every run, so that its result repeats.
+# Over the tiles M6 and M7 are the only free layers and carry no pins, so they keep less in reserve.
 TOP_GRT_ADJUSTMENT := 0.2
-TOP_GRT_UPPER_ADJUSTMENT := 0.2
+TOP_GRT_UPPER_ADJUSTMENT := 0.1
 TOP_GRT_SETUP_LIMIT := 20
 TOP_ROUTE_THREADS := 8
 TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -176,11 +182,13 @@ top-grt: top-cts
 # Global route of the placement alone, with ideal clocks, to judge congestion ahead of the clock tree
 TOP_PROBE_INPUT ?= $(TOP_BUILD)/placed.odb
 TOP_PROBE_NAME ?= probe
+TOP_PROBE_ITERATIONS ?= 5
 
 top-grt-probe: top-place
 	@echo "route: global route of $(TOP_PROBE_INPUT)"
 	@$(TOP_ENV) TOP_PROBE_INPUT=$(TOP_PROBE_INPUT) TOP_PROBE_NAME=$(TOP_PROBE_NAME) \
 	  TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_UPPER_ADJUSTMENT=$(TOP_GRT_UPPER_ADJUSTMENT) \
+	  TOP_PROBE_ITERATIONS=$(TOP_PROBE_ITERATIONS) \
 	  $(call openroad_tcl,$(TOP_FLOW)/grt_probe.tcl,$(TOP_BUILD)/logs/5_0_$(TOP_PROBE_NAME).log)
 	@sed -n '/^Layer  *Resource/,/^Total/p' $(TOP_BUILD)/logs/5_0_$(TOP_PROBE_NAME).log
 	@cat $(TOP_BUILD)/reports/5_0_$(TOP_PROBE_NAME).rpt

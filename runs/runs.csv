@@ -11,3 +11,6 @@ vcp_top_grt_probe,2026-12-20,1b5d9c8,vcp_top,global_route,,,,12750,,4047,77,2580
 vcp_top_synth,2026-12-20,46a01ed,vcp_top,synthesis,,,,,,,,22341,first synthesis; tile as a Liberty cell; macros not counted
 vcp_tile_route2_stopped,2026-12-20,1b5d9c8,vcp_tile,detail_route,-0.04395,-0.04417,0.00255,0,5359,5538,67,,placement density 0.60; global-route adjustments M2 0.6 M3 0.4 M4 0.15 M5 0.1; stopped at 60% of the first pass (7569 markers there before); setup at global route past its 20 ps limit
 vcp_top_global_regions,2026-12-20,1b5d9c8,vcp_top,global_placement,,,,,,,,,eleven inclusive regions (tile spine halves; stream ends; centre); blockages lifted and placer repair virtual; top level stalled at overflow 0.38 and diverged (GPL-0305); not routed
+vcp_top_probe_ports,2026-12-20,6439df7,vcp_top,global_route,-0.2496,-5.6196,-0.0119,4529,,,77,,tile and stream registers fixed beside their pins; probe on the placement with ideal clocks and 5 congestion iterations; selects of tiles 0 and 1 at the spine centre; placement WNS +2.5 ps
+vcp_top_probe_heads,2026-12-20,6439df7,vcp_top,global_route,-0.1212,-2.1861,-0.0119,3573,,,77,,FIFO heads fixed beside their macros too; one tie cell per tied pin; M6-M7 adjustment 0.1; overflow at FIFO 3 and the centre channel; placement WNS +37.4 ps
+vcp_top_probe_cones,2026-12-20,6439df7,vcp_top,global_route,-0.2540,-47.9193,-0.0119,81900,,,77,,fan-in cones of the fixed registers seeded beside them and incremental global placement; all nine buses along the full spine; taken out again

@@ -135,7 +135,9 @@ Not checked
 Clocks are ideal and parasitics are estimated from placement. Every figure rests on the tile's placed views
 and on the SRAMs' typical-only view with 10% derate, so all are estimates. Nothing was routed, and global
 placement ended with a weighted routing congestion of 1.15 above its target, in the crossbar at the spine
-centre. The west end of the spine is still nearly empty, because the placer pulls the sample stream's
-registers and every destination's 9:1 select to the centre (``u_stream_in.port_data`` stands 165 um from its
-pins), and the port budgets still pass with 290 ps. Sign-off's early check could not read the configured
-typical tile view, which does not exist yet, and passed its SDC checks only with the SS view named in its place.
+centre. The west end of the spine was nearly empty, because the placer pulled the sample stream's
+registers and every destination's 9:1 select to the centre (``u_stream_in.port_data`` stood 165 um from its
+pins), and the port budgets still passed with 290 ps. The registers that face a pin are now fixed beside it
+before global placement, as the top global route record describes. Sign-off's early check could not read the
+configured typical tile view, which does not exist yet, and passed its SDC checks only with the SS view named in
+its place.

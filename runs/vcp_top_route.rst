@@ -10,7 +10,9 @@ short after its repair. Detailed routing (8 threads), fill, the ECO stage and th
 ``make top-grt-probe`` routes a placed database alone, with ideal clocks and congestion allowed, so that you can
 judge a placement before its clock tree. It writes the layer table to its log, the congestion report, the
 timing on the global routes and a picture with the congested places (``reports/5_0_probe*``). Set
-``TOP_PROBE_INPUT`` and ``TOP_PROBE_NAME`` to route another database.
+``TOP_PROBE_INPUT`` and ``TOP_PROBE_NAME`` to route another database. The probe stops after
+``TOP_PROBE_ITERATIONS`` (5) congestion iterations, because with overflow left each one took about two minutes.
+Its overflow therefore reads higher than that of the stage, which runs 50.
 
 First route
 -----------
@@ -137,20 +139,154 @@ The wirelength in the third run was about five times the old one (HPWL 2.77e9 ag
 source's 128-bit bus now runs the length of the spine to nine destinations. Whether that spread demand routes
 better than the crowd at the centre has to be seen at global route.
 
+Port registers placed by script
+-------------------------------
+
+In place of regions, ``flow/top/port_registers.py`` places every register that faces a pin as a fixed cell
+before global placement, and the placer places the rest around them. A register is found from its pin. Behind a
+tile input the script walks back through buffers and inverters to the driving register, and behind a tile output
+it takes the register that captures the net at D, directly or through one gate (the enable mux of a held
+register). The stream ports are paired the same way. The FIFO head registers face a macro, not a pin, so they are
+found by name (``source_data[128 s + bit]``, source 8 being the sample stream) and paired with the read data pin
+of their macro. Each register goes into the free site nearest its pin, in pin order, so the 128 destination
+registers of a tile stand in four rows along its ``in_data`` pins, ordered by bit. After global placement they
+are set back to PLACED, so that repair can size them and legalisation moves them by a few sites at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Farthest from its pin (um)
+   * - Each tile: ``in_data``, ``in_valid``, ``in_credit``, ``stall``, load port, ``out_data`` and decision captures
+     - 314
+     - 2.2
+   * - Sample stream at the west end: port and head registers, ``in_ready``
+     - 257
+     - 7.7
+   * - Result stream at the east end: ``out_data``, ``out_valid``
+     - 129
+     - 30.4
+   * - Each FIFO head, beside the read ports of its macros
+     - 128
+     - 7.8 (26.1 for FIFO 7)
+
+The result stream's registers stand up to 30 um from their pins, because the macros of FIFO 7 fill the east end of
+the spine and the only rows there are above and below them. The captures of ``out_valid``, ``load_ack`` and
+``dec_valid`` lie more than one gate behind their pins, so the rule does not find them and the placer places them.
+
+Two more changes went in with the heads. One tie cell held the write masks of all 18 macros, a net of 1,153 pins
+along the whole spine, so every tied pin now gets its own tie cell (``repair_tie_fanout``, 1,152 cells). The
+global-route adjustment of M6 and M7 is now 0.1, against 0.2 on M2 to M5, because over the tiles these are the
+only free layers and carry no pins, and the router already takes the straps off them. The picture script read no
+congested place from the report, whose entries name the layer ``-``, and now reads any layer name.
+
+Probe runs
+----------
+
+All three runs went through ``make top-place`` and ``make top-grt-probe``. The first fixed only the tile and
+stream registers. Overflow fell to 4,529, but the 9:1 selects of tiles 0 and 1 stood at the spine centre. The select
+that feeds ``tile_in_data[5]`` was at x = 261 um and its register at x = 7 um, with two repair buffers between
+them. The FIFO heads had been pulled to the centre too (``source_data[5]``, a head of FIFO 0, at x = 255 um), and
+the selects had followed their inputs. The word nets of destinations 0 and 1 are named 1,987 times in the
+3,354 congested places.
+
+The second run also fixed the heads beside their macros, with the tie cells and the M6 and M7 adjustment above.
+Overflow fell to 3,573, and 3,422 of it lies between x = 250 and 280 um, over the macros of FIFO 3 and beside
+the centre channel. The selects of tiles 0 and 1 still stood at x = 284 um. A gate inside the span of all nine
+buses changes no wirelength wherever it stands, and the placer's first, quadratic pass puts it at the buses'
+centre of gravity, where its 128 word nets alone do not pull it back.
+
+.. image:: vcp_top_probe.png
+
+A third run placed each fixed register's own fan-in cone (8,622 gates, a gate joining when all of its loads were
+in the cone) beside its register and then ran global placement with ``-incremental``. The selects stayed beside
+their tiles, but the routing demand doubled and the overflow rose to 81,900, at the FIFO macro pairs of the first
+three columns and over the tiles on either side. With the selects beside their tiles, all nine 128-bit buses run
+the full length of the spine. At a FIFO pair the macros block M1 to M4 over 28 of the spine's 46 um, which
+leaves about 370 M2, 300 M4 and 650 M6 tracks in the spine for the 1,152 bus wires and all other nets, so the
+rest has to climb onto M6 over the tiles. The seeding was taken out of the flow again.
+
+.. image:: vcp_top_probe_cones.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First route (tree, no NDRs, 3 iterations)
+     - Tile and stream registers fixed
+     - Heads fixed too (flow kept)
+     - Cones seeded
+   * - SS setup WNS at placement (ps)
+     - +135.0
+     - +2.5
+     - +37.4
+     - +0.7
+   * - Routing demand
+     - 1,242,276
+     - 1,201,143
+     - 1,229,861
+     - 2,574,865
+   * - Overflow on M2, M4, M6
+     - 2,604, 3,728, 6,346
+     - 705, 1,118, 2,670
+     - 491, 673, 2,389
+     - 9,108, 21,210, 51,099
+   * - Total overflow
+     - 12,750
+     - 4,529
+     - 3,573
+     - 81,900
+   * - SS setup WNS on the global routes, before repair (ps)
+     - 
+     - -249.6
+     - -121.2
+     - -254.0
+   * - Hold endpoints missing at FF, ideal clocks
+     - 236
+     - 130
+     - 133
+     - 129
+
+The RTL changed between the first route and these runs (a frame counter in the crossbar among others), so the
+first column is not a like-for-like comparison. Its overflow also includes the clock
+tree's nets, while the probe routes each clock as one ideal net.
+
+The setup misses on the global routes are one family of paths. They start at a destination's credit register,
+gather the ready of all nine destinations in the pop logic, and end at a FIFO's write pointer or a destination's
+clock gate, so they cross the spine twice in one cycle:
+
+.. code-block:: text
+
+   u_crossbar.destination[2].credit[0]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)     100.84
+   _19046_/Y (AND3x1_ASAP7_75t_R)            21.71 fF  slew 341.34          291.46
+   ...
+   stage[6].u_fifo.write_pointer[6]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)       1173.27
+   slack (VIOLATED)                                                           -121.20
+
+The probe does not repair, and the global route stage repairs on these parasitics before it applies its 20 ps
+limit. With the registers beside the sample-stream pins, the 128 paths from ``in_data`` to
+``u_stream_in.port_data`` now miss hold at FF by up to 12 ps with ideal clocks, while the SRAM inputs that missed
+before fell from 236 to 5.
+
 Flow kept
 ---------
 
-Because no placement with regions converged, the regions script and the placer changes that went with it (lifting
-the blockages while the placer runs, and a virtual timing repair) were taken out of the flow again, and
-``make top-global`` places the top without regions, as in ``runs/vcp_top_place.rst``. The tree built with
-``-apply_ndr none``, the split layer adjustment of the global route (M2 to M5 and M6 to M7, both still 0.2) and the
-probe target ``make top-grt-probe`` stay in the flow, but none of them has run yet.
+``make top-global`` runs ``flow/top/port_registers.py`` on the scan database, then gives every tied pin its own
+tie cell and places globally around the fixed registers, as in the second run. After the third run this flow was
+placed again through ``make top-place`` and gave the same figures (+37.4 ps at SS, 133 hold endpoints). The RTL
+changed under the probe target once more, so its probe ran on that database by the target's own commands without
+the placement prerequisite, and gave the same 3,573 of overflow and -121.2 ps. The tree built with
+``-apply_ndr none`` and the global-route stage are unchanged.
 
 Not checked
 -----------
 
-There is no global route, overflow, timing or picture with regions, and it is still open whether the destinations
-beside their tiles clear the overflow. The two scratch runs read the floorplan database outside the flow, without
-timing. The probe target and the congestion counts in ``flow/top/picture.py`` have not run. The stages from
-``top-cts`` on have never run through make: the clock tree in ``runs/vcp_top_cts.rst`` was run by hand on interim
-tile views.
+The overflow is not near zero, so ``make top-cts`` and ``make top-grt`` were not run, and the stages from
+``top-cts`` on have still never run through make. The RTL has changed since the last placement, so the next
+``make top-place`` synthesizes and places again. The probe's figures come from 5 congestion iterations, and
+whether the stage's 50 clear the rest of the hot spot at FIFO 3 was not tried. Two directions follow from the runs:
+the selects of tiles 0 and 1 beside their tiles without drawing every bus through every macro pair, for example
+with the selects of each column kept between its two FIFO pairs, and more horizontal room past the macros, for
+example FIFO pairs against one edge of the spine. Neither has run. Every figure rests on the tile's placed views
+and on the SRAMs' typical-only view, so all are estimates.

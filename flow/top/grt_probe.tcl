@@ -15,8 +15,9 @@ set_global_routing_layer_adjustment M2-M5 $::env(TOP_GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M6-M7 $::env(TOP_GRT_UPPER_ADJUSTMENT)
 
 # Route with congestion allowed, so that every run reports its overflow
-# The clocks are still ideal here, so each clock net is routed as one unbuffered net.
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# The clocks are still ideal here, so each clock net is routed as one unbuffered net. The iterations are
+# few because each took about two minutes with overflow left, and the count only has to rank placements.
+global_route -congestion_iterations $::env(TOP_PROBE_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $build/reports/5_0_${name}_congestion.rpt
 
 # Timing on the global routes, ideal clocks

@@ -50,7 +50,7 @@ for inst in block.getInsts():
 # The counts split the die at the spine edges, so that a place over a tile reads as such.
 if congestion:
     dbu = block.getDbUnitsPerMicron()
-    places = re.findall(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\) on Layer (\w+)",
+    places = re.findall(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\) on Layer (\S+)",
                         open(congestion).read())
     if not places and os.path.getsize(congestion) > 0:
         sys.exit("picture: no congested place could be read from %s" % congestion)
