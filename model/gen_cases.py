@@ -12,7 +12,7 @@ import programs
 import viterbi
 from vcp_isa import assemble, pack_word, signed16, OPCODES, PERMUTES, Instruction
 from vcp_tile import (CTRL, STATUS, LOOP_START, LOOP_END, LOOP_COUNT, MASK, STAGE, COMMIT, VREG,
-                      START_PENALTY)
+                      START_PENALTY, HAZARD_DISTANCE, LANES)
 from vcp_top import (Top, tile_address, XBAR_SEL, DEC_CTRL, FRAME_STEPS, TOP_STATUS,
                      SAMPLE_SOURCE, RESULT_DESTINATION, NO_SOURCE, DECODER_ENABLE, DECODED_RESULTS,
                      FRAME_START, STAGE_POS)
@@ -75,6 +75,7 @@ class Case:
 
         With lanes_down, each vector register is written from its last lane to lane 0.
         """
+        programs.check_hazards(program)
         staging = self.staging.setdefault(tile, [0, 0, 0])
         for entry, word in enumerate(program.words):
             parts = [word & 0xFFFF, (word >> 16) & 0xFFFF, word >> 32]
@@ -316,12 +317,33 @@ def case_mac_mix():
     case.feed(random_words(generator, 24))
     # Write lanes from the top down, so that a load write that also hits a higher lane leaves a
     # wrong value behind
-    case.load(3, programs.mac_mix_program(), lanes_down=True)
+    program = programs.mac_mix_program()
+    case.load(3, program, lanes_down=True)
     case.route(3, SAMPLE_SOURCE)
     case.route(RESULT_DESTINATION, 3)
     case.release(3)
     # Fifteen words per input word, and nine more before the tile waits again
-    return case, case.finish(24 * 15 + 9)
+    results = case.finish(24 * 15 + 9)
+    check_result_distance(case.name, program, case.inputs, results)
+    return case, results
+
+
+def check_result_distance(name, program, words, results):
+    """Results seen 1 to 4 cycles after their write must change the words in every lane."""
+    for distance in range(1, HAZARD_DISTANCE):
+        top = Top()
+        tile = top.tiles[0]
+        tile.result_distance = distance
+        program.install(tile)
+        top.xbar_sel[0] = SAMPLE_SOURCE
+        top.xbar_sel[RESULT_DESTINATION] = 0
+        top.feed(words)
+        tile.release()
+        top.run()
+        lanes = {lane for early, late in zip(top.results, results) for lane in range(LANES)
+                 if (early ^ late) >> (16 * lane) & 0xFFFF}
+        if len(top.results) != len(results) or len(lanes) < LANES:
+            raise CaseError(f"{name}: results seen from distance {distance} change only lanes {sorted(lanes)}")
 
 
 def case_passthrough():
@@ -666,8 +688,9 @@ def case_loader():
     case.write(tile_address(0, STAGE + 1), 0x4444, expect="ERROR")
     case.read(TOP_STATUS, value=0x0201)
 
-    # Write a tile idle on an empty queue
+    # Write a tile idle on an empty queue, which reads as drained
     case.release(2)
+    case.read(tile_address(2, STATUS), value=0x000A)
     case.write(tile_address(2, VREG + 1), 0x5555, expect="ERROR")
     case.read(tile_address(2, LOOP_START), expect="ERROR")
     case.write(tile_address(2, CTRL), 1)

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 import viterbi
 from vcp_isa import assemble
-from vcp_tile import LANES, HAZARD_DISTANCE, Tile
+from vcp_tile import LANES, HAZARD_DISTANCE, HazardError, near_reads
 
 BLOCKS = 8
 
@@ -18,6 +18,7 @@ class TileProgram:
     loop_end: int = 15
     loop_count: int = 0
     registers: dict = field(default_factory=dict)
+    allow_near_reads: bool = False
 
     @property
     def words(self):
@@ -263,33 +264,37 @@ def isa_second_program():
 # Write-back port, MAC and single-cycle instructions back to back
 
 def mac_mix_program():
+    """The input word is kept in v6, and entries 10 to 13 read it 1 to 4 cycles after the pop.
+
+    Those reads take the previous word, while entry 15 reads the new one.
+    """
     lines = _lines(
-        "mul v1, v0, v6, shift=4, send",
-        "add v2, v0, v8, send",
-        "mac v3, v0.rotup, v7, shift=5, send",
-        "sub v4, v0, v8.rotdn, send",
-        "mac v5, v0.even, v6.bcast, index=3, shift=3, send",
+        "mul v1, v6, v0, shift=4, send",
+        "add v2, v6, v8, send",
+        "mac v3, v6.rotup, v7, shift=5, send",
+        "sub v4, v6, v8.rotdn, send",
+        "mac v5, v6.even, v0.bcast, index=3, shift=3, send",
         "shl -, v1, 2, send",
         "mac v9, v2, v7, shift=6, send",
         "xor -, v3, v8, send",
-        "mul v10, v4, v6, shift=2, send",
-        "or v0, zero, in",
-        "mac -, v5.rotup, v7, shift=7, send",
-        "sra -, v9, 1, send",
-        "mac -, v1.interleave, v6, shift=1, send",
-        "and -, v10, v8.duphi, send",
+        "mul v10, v4, v0, shift=2, send",
+        "or v6, zero, in",
+        "mul -, v6, v11, shift=0, send",
+        "sub -, v9, v6.rotdn, send",
+        "mac -, v6.rotup, v11, shift=1, send",
+        "xor -, v10, v6, send",
         "sub -, v2, v3, send",
-        "mul -, v0, v11, shift=0, send",
+        "mul -, v6, v11, shift=0, send",
     )
-    # The unshifted product by -1 carries every bit of the input word to the output
+    # The unshifted product by -1 carries every bit of a word to the output
     registers = {
-        0: _vector([11, -22, 33, -44, 55, -66, 77, -88]),
-        6: _vector([0x7FF, -0x800, 0x100, -0x100, 3, -3, 0x555, -0x555]),
+        0: _vector([0x7FF, -0x800, 0x100, -0x100, 3, -3, 0x555, -0x555]),
+        6: _vector([11, -22, 33, -44, 55, -66, 77, -88]),
         7: _vector([-1, 2, -3, 4, 0x400, -0x400, 0x7FF, 1]),
         8: _vector([0x1111, 0x2222, 0x4444, 0x8888, 0x0F0F, 0xF0F0, 0x00FF, 0xFF00]),
         11: _vector([-1] * LANES),
     }
-    return TileProgram("mac_mix", lines, 0, 15, 0, registers)
+    return TileProgram("mac_mix", lines, 0, 15, 0, registers, allow_near_reads=True)
 
 
 # Sparse input, every instruction pops
@@ -335,9 +340,12 @@ def sink_program(pops, padding):
     return TileProgram(f"sink_{pops}_{padding}", _lines(*lines), 0, len(lines) - 1, 0, registers)
 
 
-def check_hazards(program, words=(), limit=2000):
-    """Run a program alone on a tile model so that its hazard checks apply."""
-    tile = Tile()
-    program.install(tile)
-    tile.release()
-    return tile.run(words, limit)
+def check_hazards(program):
+    """Refuse a read 1 to 4 cycles after a write, unless the program takes the older value on purpose."""
+    if program.allow_near_reads:
+        return
+    found = near_reads(program.words, program.loop_start, program.loop_end, program.loop_count)
+    if found:
+        reader, writer, distance, names = found[0]
+        raise HazardError(f"{program.name}: entry {reader} reads {', '.join(names)} written by entry "
+                          f"{writer} {distance} cycles earlier, and {len(found) - 1} more such reads")

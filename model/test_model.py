@@ -13,7 +13,7 @@ import programs
 import viterbi
 from vcp_isa import (assemble, assemble_line, disassemble, disassemble_word, pack_word, unpack_word,
                      AssemblyError)
-from vcp_tile import (Tile, HazardError, ProgramError, permute, round_accumulator, wrap32,
+from vcp_tile import (Tile, HazardError, ProgramError, permute, round_accumulator, wrap32, near_reads,
                       CTRL, STATUS, VREG, LOOP_END, COMMIT, START_PENALTY)
 from vcp_top import (Top, Decoder, tile_address, SAMPLE_SOURCE, RESULT_DESTINATION, FIFO_DEPTH, TOP_STATUS,
                      DEC_CTRL, FRAME_STEPS, FRAME_START, STAGE_POS)
@@ -231,23 +231,41 @@ def test_cmov_and_compare():
 
 # Hazards and sequencer
 
-def test_hazard_at_distance_four_is_an_error():
-    registers = {0: [1] * 8}
-    with pytest.raises(HazardError):
-        run_alone("add v1, v0, v0\nnop\nnop\nnop\nadd v2, v1, v0\n", registers=registers, loop=(0, 4, 1))
-    source = "add v1, v0, v0\nnop\nnop\nnop\nnop\nadd v2, v1, v0\nhalt\n"
-    run_alone(source, registers=registers, loop=(0, 5, 1))
+def test_reads_one_to_four_cycles_after_a_write_take_the_older_value():
+    registers = {0: [1] * 8, 1: [100] * 8}
+    source = "add v1, v0, v0\n" + "add -, v1, v0, send\n" * 5 + "halt\n"
+    _, issues = run_alone(source, registers=registers, loop=(0, 6, 1))
+    assert [signed_lanes(word)[0] for word in sent(issues)] == [101, 101, 101, 101, 3]
 
 
-def test_mask_hazard_and_loop_wrap_hazard():
+def test_mask_reads_one_to_four_cycles_after_a_write_take_the_older_mask():
+    registers = {0: [7] * 8, 1: [0] * 8}
+    source = "setmask 0x0f\n" + "cmov v1, v0, send\n" * 5 + "halt\n"
+    tile, issues = run_alone(source, registers=registers, loop=(0, 6, 1))
+    assert [unpack_word(word) for word in sent(issues)] == [[7] * 8] * 4 + [[7] * 4 + [0] * 4]
+    assert tile.mask == [1] * 4 + [0] * 4
+
+
+def test_loop_wrap_reads_take_the_older_value():
     registers = {0: [1] * 8, 1: [0] * 8}
-    with pytest.raises(HazardError):
-        run_alone("setmask 0x0f\nnop\ncmov v1, v0\n", registers=registers, loop=(0, 2, 1))
-    with pytest.raises(HazardError):
-        run_alone("add v1, v1, v0\nnop\nnop\n", registers=registers, loop=(0, 2, 3))
+    source = "add v1, v1, v0, send\nnop\nnop\nhalt\n"
+    _, issues = run_alone(source, registers=registers, loop=(0, 2, 4))
+
+    # Passes 1 and 2 read the reset value, passes 3 and 4 the results of passes 1 and 2
+    assert [unpack_word(word)[0] for word in sent(issues)] == [1, 1, 2, 2]
 
 
-def test_pop_wait_does_not_relax_the_hazard_rule():
+def test_hold_completes_the_writes_in_flight():
+    tile = Tile()
+    tile.load_program(assemble("movi v3, 0x55\nor v4, zero, in\n"), 0, 1, 0)
+    tile.release()
+    tile.run()
+    assert tile.registers[3] == [None] * 8 and tile.waiting()
+    tile.access(True, CTRL, 1)
+    assert tile.access(False, VREG + 16 * 3 + 7) == (True, 0x55)
+
+
+def test_read_across_a_pop_is_refused():
     registers = {0: [1] * 8}
     tile = Tile()
     tile.set_register(0, registers[0])
@@ -255,8 +273,31 @@ def test_pop_wait_does_not_relax_the_hazard_rule():
     tile.release()
     assert tile.run() and tile.pc == 1
     tile.queue.append(0)
-    with pytest.raises(HazardError):
+    with pytest.raises(HazardError, match="across a pop"):
         tile.run()
+
+
+def test_reads_of_the_popped_word_and_past_a_pop_are_defined():
+    registers = {0: [1] * 8, 1: [5] * 8}
+    source = ("add v2, v0, v0\nor v1, zero, in\nadd -, v1, v0, send\n"
+              "nop\nnop\nnop\nadd -, v1, v2, send\nhalt\n")
+    _, issues = run_alone(source, [pack_word([9] * 8)], registers, loop=(0, 7, 1))
+    assert [unpack_word(word)[0] for word in sent(issues)] == [6, 11]
+
+
+def test_status_reports_drained_while_waiting_and_not_while_stalled():
+    top = Top()
+    programs.sink_program(1, 4).install(top.tiles[2])
+    top.tiles[0].load_program(assemble("nop v0, send\n"), 0, 0, 0)
+    top.tiles[0].set_register(0, [7] * 8)
+    for tile in (0, 2):
+        assert top.access(True, tile_address(tile, CTRL), 0) == ("DONE", 0)
+    top.run()
+
+    # Tile 2 waits at entry 0 on an empty queue, tile 0 is stalled behind its full FIFO
+    assert top.access(False, tile_address(2, STATUS)) == ("DONE", 0x000A)
+    assert top.stalled(0)
+    assert top.access(False, tile_address(0, STATUS))[1] & 0xF == 0
 
 
 def test_loop_count_then_fall_through_to_halt():
@@ -318,6 +359,7 @@ def test_acs_program_equals_reference_viterbi():
     assert decisions == reference
     assert spread < 1 << 14
     _, first, _ = programs.acs_schedule()
+    tile.access(True, CTRL, 1)
     held = programs.metrics_from_tile(tile, first)
     assert held == [int(value) & 0xFFFF for value in final]
 
@@ -418,14 +460,43 @@ def test_branch_metric_program_matches_the_reference_metrics():
     assert all(word[4:] == [0, 0, 0, 0] for word in outputs)
 
 
-def test_every_program_is_hazard_free():
-    generator = random.Random(28)
-    words = [generator.getrandbits(128) for _ in range(60)]
-    for program in (programs.mac_mix_program(), programs.sparse_program(), programs.sink_program(1, 4),
-                    programs.sink_program(3, 2), programs.isa_first_program()):
-        assert programs.check_hazards(program, words)
-    first = programs.check_hazards(programs.isa_first_program(), words[:6])
-    assert programs.check_hazards(programs.isa_second_program(), sent(first))
+def test_programs_keep_the_hazard_distance():
+    for program in (programs.sparse_program(), programs.sink_program(1, 4), programs.sink_program(3, 2),
+                    programs.isa_first_program(), programs.isa_second_program(), programs.acs_program(),
+                    programs.branch_metric_program(4), programs.fir_section(1, 2, 3),
+                    programs.rotation_section(1, 2, 3), programs.passthrough_program()):
+        programs.check_hazards(program)
+
+    # The MAC mix reads its input register 1 to 4 cycles after the pop on purpose
+    program = programs.mac_mix_program()
+    found = near_reads(program.words, program.loop_start, program.loop_end, program.loop_count)
+    assert sorted(found) == [(9 + distance, 9, distance, ["v6"]) for distance in range(1, 5)]
+    programs.check_hazards(program)
+    program.allow_near_reads = False
+    with pytest.raises(HazardError, match="mac_mix: entry 10 reads v6"):
+        programs.check_hazards(program)
+
+
+def test_hazard_lint_follows_the_loop():
+    words = assemble("movi v0, 1\nsetmask 3\nadd v1, v1, v0\ncmov v2, v1\nhalt\n")
+    assert sorted(near_reads(words, 2, 3, 3)) == [
+        (2, 0, 2, ["v0"]), (2, 0, 4, ["v0"]), (2, 2, 2, ["v1"]), (2, 2, 4, ["v1"]), (3, 1, 2, ["mask"]),
+        (3, 1, 4, ["mask"]), (3, 2, 1, ["v1"]), (3, 2, 3, ["v1"])]
+
+
+def test_result_distance_check_needs_near_reads():
+    case, results = gen_cases.case_mac_mix()
+    gen_cases.check_result_distance("mac_mix", programs.mac_mix_program(), case.inputs, results)
+
+    # The passthrough program reads nothing that it writes
+    generator = random.Random(31)
+    words = [generator.getrandbits(128) for _ in range(24)]
+    passthrough = programs.passthrough_program()
+    tile = Tile()
+    passthrough.install(tile)
+    tile.release()
+    with pytest.raises(gen_cases.CaseError, match="distance 1"):
+        gen_cases.check_result_distance("passthrough", passthrough, words, sent(tile.run(words)))
 
 
 # Top

@@ -42,7 +42,19 @@ class ProgramError(Exception):
 
 
 class HazardError(ProgramError):
-    pass
+    """A read whose value depends on how far it issues after a write."""
+
+
+@dataclass
+class WriteBack:
+    entry: int
+    elements: list
+    mask: list = None
+    uncertain: bool = False
+
+    def names(self):
+        names = {f"v{register}" for register, _, _ in self.elements}
+        return names | ({"mask"} if self.mask is not None else set())
 
 
 @dataclass
@@ -98,10 +110,71 @@ def _lanewise(function, *operands):
     return [None if None in values else function(*values) for values in zip(*operands)]
 
 
+def operation(ins):
+    return ins.op if ins.op in DEFINED else NOP
+
+
+def reads_of(ins):
+    op = operation(ins)
+    reads = set()
+    if op in READS_A or (op in (NOP, SETMASK) and ins.send):
+        if ins.ra < REGISTERS:
+            reads.add(f"v{ins.ra}")
+    if op in READS_B and not (ins.pop and op != ACS) and ins.rb < REGISTERS:
+        reads.add(f"v{ins.rb}")
+    if op in READS_MASK:
+        reads.add("mask")
+    return reads
+
+
+def writes_of(ins):
+    op = operation(ins)
+    writes = set()
+    if op in WRITES_REGISTER and ins.rd < REGISTERS:
+        writes.add(f"v{ins.rd}")
+    if op in WRITES_MASK:
+        writes.add("mask")
+    return writes
+
+
+def near_reads(words, loop_start=0, loop_end=ENTRIES - 1, loop_count=0, limit=4096):
+    """Reads that issue 1 to 4 cycles after a write of the same register or mask.
+
+    The program is walked in issue order, with no input waits, which only lengthen
+    distances. Returns (reader entry, writer entry, distance, names) once each.
+    """
+    found = {}
+    recent = deque(maxlen=HAZARD_DISTANCE - 1)
+    pc, passes, done = 0, 0, False
+    for _ in range(limit):
+        if pc >= len(words) or words[pc] is None:
+            break
+        ins = Instruction.decode(words[pc])
+        reads = reads_of(ins)
+        for distance, (writer, writes) in enumerate(reversed(recent), 1):
+            if reads & writes:
+                found.setdefault((pc, writer, distance), sorted(reads & writes))
+        recent.append((pc, writes_of(ins)))
+        if operation(ins) == HALT:
+            break
+
+        # Follow the sequencer
+        entry = pc
+        pc = (entry + 1) % ENTRIES
+        if entry == loop_end and not done:
+            passes += 1
+            if loop_count == 0 or passes < loop_count:
+                pc = loop_start
+            else:
+                done = True
+    return [(reader, writer, distance, names) for (reader, writer, distance), names in found.items()]
+
+
 class Tile:
     def __init__(self, lanes=LANES, name="tile"):
         self.lanes = lanes
         self.name = name
+        self.result_distance = HAZARD_DISTANCE
         self.stuck = False
         self.reset()
 
@@ -121,6 +194,7 @@ class Tile:
         self.mask = [1] * self.lanes
         self.staging = [0, 0, 0]
         self.stuck = False
+        self.in_flight = deque()
         self._restart()
 
     def _restart(self):
@@ -128,10 +202,22 @@ class Tile:
         self.passes = 0
         self.loop_done = False
         self.halted = False
-        self.history = deque(maxlen=HAZARD_DISTANCE - 1)
+        self.drain()
+
+    def drain(self):
+        """Complete every write-back in flight, as a pipeline that stops issuing does."""
+        while self.in_flight:
+            self._write_back(self.in_flight.popleft())
 
     def drained(self):
-        return bool(self.hold) and not self.stuck
+        """No instruction in flight, as seen once the streams have settled.
+
+        A tile that has stopped on a stall with work left, or was held behind one,
+        still has instructions in the pipeline.
+        """
+        if self.stuck:
+            return False
+        return bool(self.hold) or self.halted or self.waiting()
 
     def waiting(self):
         if self.hold or self.halted or self.queue:
@@ -150,6 +236,8 @@ class Tile:
             if write:
                 release = self.hold and not data & 1
                 self.hold = data & 1
+                if self.hold:
+                    self.drain()
                 if release:
                     self._restart()
                 return True, 0
@@ -158,7 +246,7 @@ class Tile:
             return (False, 0) if write else (True, self.status())
 
         # Refuse other registers unless held and drained
-        if not self._mapped(address) or not self.drained():
+        if not self._mapped(address) or not self.hold or not self.drained():
             return False, 0
         if STAGE <= address < STAGE + 3:
             part = address - STAGE
@@ -235,13 +323,19 @@ class Tile:
     def _word_lanes(self, word):
         return [(word >> (16 * lane)) & 0xFFFF if lane < ELEMENTS else 0 for lane in range(self.lanes)]
 
-    def _check_hazard(self, entry, reads):
-        for distance, (writer, writes) in enumerate(reversed(self.history), 1):
-            clash = reads & writes
-            if clash:
+    def _check_timing(self, entry, reads):
+        for record in self.in_flight:
+            clash = reads & record.names()
+            if record.uncertain and clash:
                 names = ", ".join(sorted(clash))
                 raise HazardError(f"{self.name}: entry {entry} reads {names} written by entry "
-                                  f"{writer} issued {distance} cycles earlier")
+                                  f"{record.entry} across a pop, so the value depends on the input timing")
+
+    def _write_back(self, record):
+        for register, lane, value in record.elements:
+            self.registers[register][lane] = value
+        if record.mask is not None:
+            self.mask = record.mask
 
     def issue(self):
         """Issue the next instruction. The caller checks hold, halt and the queue."""
@@ -250,22 +344,18 @@ class Tile:
         if word is None:
             raise ProgramError(f"{self.name}: entry {entry} issued but never loaded")
         ins = Instruction.decode(word)
-        op = ins.op if ins.op in DEFINED else NOP
+        op = operation(ins)
         if op == HALT and (ins.pop or ins.send):
             raise ProgramError(f"{self.name}: entry {entry} HALT with pop or send is not defined")
         result = Issue(entry, ins)
-
-        # Check hazards on the operands read
         queue_for_b = ins.pop and op != ACS
-        reads = set()
-        if op in READS_A or (op in (NOP, SETMASK) and ins.send):
-            if ins.ra < REGISTERS:
-                reads.add(f"v{ins.ra}")
-        if op in READS_B and not queue_for_b and ins.rb < REGISTERS:
-            reads.add(f"v{ins.rb}")
-        if op in READS_MASK:
-            reads.add("mask")
-        self._check_hazard(entry, reads)
+
+        # A pop may wait at issue while earlier writes complete, so any write still in
+        # flight may or may not be seen by a later read
+        if ins.pop:
+            for record in self.in_flight:
+                record.uncertain = True
+        self._check_timing(entry, reads_of(ins))
 
         # Pop the input queue
         head = None
@@ -284,6 +374,7 @@ class Tile:
         # Execute
         lanes = self.lanes
         written = None
+        new_mask = None
         outcome = a
         if op == MOV:
             outcome, written = a, [True] * lanes
@@ -307,11 +398,11 @@ class Tile:
             outcome = [ins.imm] * lanes
         elif op in (CMPLT, CMPEQ):
             if op == CMPLT:
-                self.mask = _lanewise(lambda x, y: int(signed16(x) < signed16(y)), a, b)
+                new_mask = _lanewise(lambda x, y: int(signed16(x) < signed16(y)), a, b)
             else:
-                self.mask = _lanewise(lambda x, y: int(x == y), a, b)
+                new_mask = _lanewise(lambda x, y: int(x == y), a, b)
         elif op == SETMASK:
-            self.mask = [(ins.imm >> lane) & 1 for lane in range(lanes)]
+            new_mask = [(ins.imm >> lane) & 1 for lane in range(lanes)]
         elif op == CMOV:
             if None in self.mask:
                 raise ProgramError(f"{self.name}: entry {entry} CMOV under an undefined mask")
@@ -329,28 +420,24 @@ class Tile:
             outcome, written, bits = self._acs(ins, head, a, b, entry)
             result.decision = (ins.index, bits)
 
-        if op in WRITES_REGISTER and ins.rd < REGISTERS:
-            target = self.registers[ins.rd]
-            for lane in range(lanes):
-                if written is None or written[lane]:
-                    target[lane] = outcome[lane]
-
         if ins.send:
             if None in outcome:
                 raise ProgramError(f"{self.name}: entry {entry} sends an undefined lane")
             result.word = sum(value << (16 * lane) for lane, value in enumerate(outcome[:ELEMENTS]))
 
-        # Record writes for the hazard check
-        writes = set()
+        # Queue the write-back, which instructions issued 1 to 4 cycles later do not see
+        elements = []
         if op in WRITES_REGISTER and ins.rd < REGISTERS:
-            writes.add(f"v{ins.rd}")
-        if op in WRITES_MASK:
-            writes.add("mask")
-        self.history.append((entry, writes))
+            elements = [(ins.rd, lane, outcome[lane]) for lane in range(lanes)
+                        if written is None or written[lane]]
+        self.in_flight.append(WriteBack(entry, elements, new_mask))
+        while len(self.in_flight) >= self.result_distance:
+            self._write_back(self.in_flight.popleft())
 
         # Advance the sequencer
         if op == HALT:
             self.halted = True
+            self.drain()
         self._advance(entry)
         return result
 
