@@ -269,6 +269,14 @@ separate gated branch that opens on an arrival, a load beat or reset, so a sleep
 The queue's read pointer and credit return are on the pipeline's branch, so a pop and its credit happen exactly when
 the instruction takes the word. The target for standard-cell idle power is at most 15% of full load.
 
+At the top, the registers that only move on a request sit behind clock gates of their own: each tile's load port
+and decision capture, the loader, the configuration registers and the decoder. Every gate opens during reset, so a
+synchronous reset still reaches its registers. On the placed design with ideal 50 ps clocks the idle power was
+7.5% of load before these gates, nearly all of it in 1,212 top registers on the free-running clock, and the clock
+tree's always-on buffers were estimated to add about 3 mW, which would have taken the ratio to about 16%. The gates
+take about 840 of those registers off the free-running clock. What still runs in idle is the clock tree down to the
+gates, the FIFO pointers, credits and stall, and the ring node.
+
 Test
 ----
 

@@ -7,6 +7,7 @@ module vcp_config #(
   input  logic         core_rst_n,
   input  logic         ring_clk,
   input  logic         ring_rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   input  logic [7:0]   ring_in_data,
   input  logic         ring_in_valid,
@@ -136,6 +137,7 @@ module vcp_config #(
   vcp_loader u_loader (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .core_reset_flag      (core_reset_flag),
     .core_reset_ack_sync  (core_reset_ack_sync),
     .ring_reset_flag_sync (ring_reset_flag_sync),
@@ -166,6 +168,7 @@ module vcp_config #(
   vcp_top_regs u_top_regs (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .write_enable (register_write),
     .address      (register_address),
     .write_data   (register_write_data),

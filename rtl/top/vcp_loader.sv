@@ -3,6 +3,7 @@
 module vcp_loader (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   output logic         core_reset_flag,
   input  logic         core_reset_ack_sync,
   input  logic         ring_reset_flag_sync,
@@ -59,6 +60,8 @@ module vcp_loader (
   logic        answer_now;
   logic        answer_next_error;
   logic [15:0] answer_next_data;
+  logic        loader_active;
+  logic        loader_clk;
 
   // Record a core reset until the ring node has answered it
   // The flag rises only once the node has withdrawn its answer to the last one, so a reset shorter than a
@@ -95,10 +98,20 @@ module vcp_loader (
   assign reset_busy = !core_rst_n || core_reset_pending || ring_reset_flag_sync;
   assign level = (core_reset_flag && core_reset_ack_sync) || ring_reset_flag_sync;
 
+  // Clock the request path only while a request or a reset handshake is open
+  assign loader_active = reset_busy || level || request_sync != request_seen || state != IDLE;
+
+  vcp_clock_gate u_loader_gate (
+    .clk(core_clk),
+    .enable(loader_active),
+    .test_enable(scan_en),
+    .gated_clk(loader_clk)
+  );
+
   // Take a new request
   assign request_taken = state == IDLE && !reset_busy && request_sync != request_seen;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (request_taken) begin
       command_write <= request_write;
       command_address <= request_address;
@@ -138,7 +151,7 @@ module vcp_loader (
   assign register_write_data = command_data;
 
   // Issue one load request to the addressed tile
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (!core_rst_n) begin
       load_valid <= 8'h00;
     end else if (decode_active && tile_legal) begin
@@ -148,7 +161,7 @@ module vcp_loader (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (decode_active && tile_legal) begin
       load_write <= command_write;
       load_addr <= offset;
@@ -163,7 +176,7 @@ module vcp_loader (
   // Sequence the request
   // A reset of either domain abandons the request. A tile access already issued still completes in the
   // tile, and its late acknowledge is ignored because the next request needs a whole handshake to arrive.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (reset_busy) begin
       state <= IDLE;
       request_seen <= request_sync;
@@ -204,7 +217,7 @@ module vcp_loader (
 
   // Send the answer
   // Status and data change only together with the toggle, so they are stable whenever the ring samples them.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (level) begin
       answer_toggle <= request_sync;
     end else if (answer_now) begin
@@ -212,7 +225,7 @@ module vcp_loader (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge loader_clk) begin
     if (answer_now) begin
       answer_error <= answer_next_error;
       answer_data <= answer_next_data;

@@ -30,6 +30,7 @@ module vcp_stage_fifo (
   logic [127:0] capture_data;
   logic         capture_clk;
   logic         decision_take;
+  logic         decision_clk;
   logic [6:0]   write_pointer;
   logic [6:0]   read_pointer;
   logic         memory_empty;
@@ -72,11 +73,16 @@ module vcp_stage_fifo (
   end
 
   // Capture the decision word
-  always_ff @(posedge core_clk) begin
-    if (decision_take) begin
-      dec_bits <= tile_dec_bits;
-      dec_index <= tile_dec_index;
-    end
+  vcp_clock_gate u_decision_gate (
+    .clk(core_clk),
+    .enable(decision_take),
+    .test_enable(scan_en),
+    .gated_clk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    dec_bits <= tile_dec_bits;
+    dec_index <= tile_dec_index;
   end
 
   // Keep words in order: head, read port, macros, capture

@@ -3,6 +3,7 @@
 module vcp_survivor (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            decoder_clk,
   input  logic            enable,
   input  logic [2:0]      tile,
   input  logic [15:0]     frame_steps,
@@ -18,6 +19,7 @@ module vcp_survivor (
   output logic [3:0]      slot_busy,
   output logic [3:0]      slot_final,
   output logic [3:0][5:0] slot_last_step,
+  output logic            packing,
   output logic            survivor_full
 );
 
@@ -49,6 +51,9 @@ module vcp_survivor (
     end
   end
 
+  // Flag an arriving word to the decoder's gate
+  assign packing = input_valid;
+
   // Pack decision words
   logic [7:0]  arriving;
   logic [7:0]  arrived;
@@ -63,14 +68,14 @@ module vcp_survivor (
     assign merged[8*b +: 8] = arriving[b] ? input_bits : word[8*b +: 8];
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear || step_done)
       arrived <= 8'd0;
     else
       arrived <= arrived | arriving;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (input_valid)
       word <= merged;
   end
@@ -87,7 +92,7 @@ module vcp_survivor (
   assign frame_end = frame_steps != 16'd0 && frame_step == frame_steps;
   assign block_end = write_step == 6'd63 || frame_end;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear) begin
       write_slot <= 2'd0;
       write_step <= 6'd0;
@@ -100,7 +105,7 @@ module vcp_survivor (
   end
 
   // Count steps from 1 to compare directly with FRAME_STEPS
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear || (step_done && frame_end))
       frame_step <= 16'd1;
     else if (step_done)
@@ -115,7 +120,7 @@ module vcp_survivor (
     assign written = step_done && write_slot == 2'(s);
     assign released = release_valid && release_slot == 2'(s);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge decoder_clk) begin
       if (clear) begin
         slot_busy[s] <= 1'b0;
         slot_final[s] <= 1'b0;
@@ -128,13 +133,16 @@ module vcp_survivor (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge decoder_clk) begin
       if (written)
         slot_last_step[s] <= write_step;
     end
   end
 
   // Raise the full flag
+  //
+  // The flag stays on the ungated clock, because it follows the writer one cycle late and also follows
+  // the frame length, which can change while no word arrives.
   //
   // The flag rises while the writer packs the last step before a busy slot. The packer writes a step
   // only with its eighth word, so up to 15 more words can arrive before a write would reach that slot.
@@ -177,7 +185,7 @@ module vcp_survivor (
     .write_data    (merged)
   );
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (read_enable)
       read_high <= read_slot[1];
   end

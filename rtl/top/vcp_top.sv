@@ -93,6 +93,7 @@ module vcp_top (
     .core_rst_n(core_reset_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
@@ -149,6 +150,7 @@ module vcp_top (
     vcp_load_port u_load_port (
       .core_clk(core_clk),
       .core_rst_n(core_reset_n),
+      .scan_en(scan_en),
       .load_valid(load_valid[t]),
       .load_write(load_write),
       .load_addr(load_addr),
@@ -204,6 +206,7 @@ module vcp_top (
   vcp_decoder u_decoder (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dec_ctrl(dec_ctrl),
     .frame_steps(frame_steps),
     .dec_valid(dec_valid),

@@ -3,6 +3,7 @@
 module vcp_top_regs (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [4:0]  address,
   input  logic [15:0] write_data,
@@ -27,6 +28,8 @@ module vcp_top_regs (
   logic [TILES-1:0][2:0]        position;
   logic                         select_hit;
   logic                         position_hit;
+  logic                         register_update;
+  logic                         register_clk;
 
   // Decode the access
   assign select_hit = address < 5'(DESTINATIONS);
@@ -35,7 +38,17 @@ module vcp_top_regs (
   assign writable = select_hit || position_hit || address == DEC_CTRL_ADDRESS || address == FRAME_STEPS_ADDRESS;
 
   // Write
-  always_ff @(posedge core_clk) begin
+  // The gate opens only for a write or during reset, so the address alone picks the register.
+  assign register_update = write_enable || !core_rst_n;
+
+  vcp_clock_gate u_register_gate (
+    .clk(core_clk),
+    .enable(register_update),
+    .test_enable(scan_en),
+    .gated_clk(register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (!core_rst_n) begin
       source <= {DESTINATIONS{4'hf}};
       for (int t = 0; t < TILES; t++) begin
@@ -43,7 +56,7 @@ module vcp_top_regs (
       end
       dec_ctrl <= 5'd0;
       frame_steps <= 16'd0;
-    end else if (write_enable) begin
+    end else begin
       for (int d = 0; d < DESTINATIONS; d++) begin
         if (address == 5'(d)) begin
           source[d] <= write_data[3:0];

@@ -3,6 +3,7 @@
 module vcp_traceback (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            decoder_clk,
   input  logic            enable,
   input  logic            send,
   input  logic [3:0]      slot_busy,
@@ -16,7 +17,8 @@ module vcp_traceback (
   output logic [1:0]      release_slot,
   output logic            out_valid,
   output logic [127:0]    out_data,
-  input  logic            out_ready
+  input  logic            out_ready,
+  output logic            active
 );
 
   typedef enum logic [1:0] {
@@ -56,8 +58,11 @@ module vcp_traceback (
   assign first_step = slot_last_step[first_slot];
   assign count = single ? {1'b0, slot_last_step[decode_slot]} + 7'd1 : 7'd64;
 
+  // Keep the decoder's clock running while a pass is due, running or unsent
+  assign active = phase != IDLE || data_valid || out_valid || job_ready;
+
   // Step through the passes
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear)
       phase <= IDLE;
     else if (start && single)
@@ -71,7 +76,7 @@ module vcp_traceback (
   end
 
   // Read one step a cycle, backwards
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (start) begin
       read_slot <= first_slot;
       read_step <= first_step;
@@ -89,7 +94,7 @@ module vcp_traceback (
   assign release_valid = phase == DECODE && read_step == 6'd0;
   assign release_slot = decode_slot;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear)
       decode_slot <= 2'd0;
     else if (release_valid)
@@ -100,7 +105,7 @@ module vcp_traceback (
   logic data_emit;
   logic data_last;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear) begin
       data_valid <= 1'b0;
       data_emit <= 1'b0;
@@ -121,7 +126,7 @@ module vcp_traceback (
 
   assign decision = read_data[state];
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (start)
       state <= 6'd0;
     else if (data_valid)
@@ -132,7 +137,7 @@ module vcp_traceback (
   logic [63:0] out_bits;
   logic [6:0]  out_count;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (start) begin
       out_bits <= 64'd0;
       out_count <= count;
@@ -143,7 +148,7 @@ module vcp_traceback (
 
   // Drop finished words while DEC_CTRL bit 4 is clear, so that the decoder never stalls the ACS tile
   // while the crossbar owns the result stream.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (clear || !send)
       out_valid <= 1'b0;
     else if (data_last)
