@@ -163,3 +163,12 @@ assertion or flow run that covers it. Bench runs are named by their plusargs
        around every reset that acted, and the next requests complete normally. Bench run
        ``test=r6_ring_resets`` does the same with ring resets, each followed by a request in the first cycle
        that the node must take.
+   * - S6
+     - The top's registers are balanced to about 500 ps of insertion. If the 500 ps output delay of ``in_ready``
+       counted from the clock pin, 1111 - 500 - 30 - 500 would leave 81 ps, and nothing at the permitted 600 ps.
+     - Medium
+     - The port budgets count from the registers' mean clock arrival, in the constraints (``at_mean_arrival``) and
+       in sign-off, so the insertion cancels. The port registers stand beside their pins and are balanced to that
+       mean. The top's clock tree on the current design has not been built, so the check has not run.
+     - Sign-off ``slack`` and the port budget check of the top in mode ``func`` at SS after its clock tree (not run
+       yet), and the flat timing script.

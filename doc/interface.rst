@@ -652,5 +652,6 @@ one word of 24 bits, 65 steps a word of 64 and a word of 1). Back-to-back frames
 
 With bit 4 set, destination 8 of the crossbar takes no words, so its source keeps them unless another destination
 names it. With bit 4 clear the decoder keeps decoding and drops its words, so that a decoder whose output is not selected
-never stalls the add-compare-select tile. Clearing bit 3 empties the survivor ring and the traceback, a word waiting
-at the output included, so you should change ``DEC_CTRL`` only while the streams are quiet.
+never stalls the add-compare-select tile. Clearing bit 3 empties the survivor ring and the traceback, so you should change
+``DEC_CTRL`` only while the streams are quiet. A decoded word that already waits at the result stream, with
+``out_valid`` at 1, stays there until it moves, as the stream rule requires.

@@ -188,6 +188,13 @@ about 250 ps, inside the tile's tree. That path has 1111 - 250 - 30 (uncertainty
 for the register's clock-to-output, the wire along the spine and the gate enable. This is the tightest budget of
 the design, and the reason why ``stall`` enters the tile without a register.
 
+Every port budget counts from the mean clock arrival at the registers, not from the clock pin, so the insertion
+does not eat into it. A port register must therefore be clocked near that mean. The top's port registers
+(``in_ready``, ``out_valid``, ``out_data`` and the stream inputs) stand beside their pins on the west and east edges
+and hang on the top's register branch, balanced to the mean within the 100 ps skew limit. A port register clocked
+late by the skew limit would leave ``in_ready`` 1111 - 500 - 30 - 100 = 481 ps for its clock-to-output, buffer and
+wire, against about 60 ps that they take.
+
 The macros' clock pins are scheduled about 50 ps ahead of the registers that write them, so that their 50 ps input
 hold needs few buffers. The clock gates are the kit's ICG cells behind the ``vcp_clock_gate`` wrapper, with the
 test enable on ``scan_en``.

@@ -527,6 +527,48 @@ def sequence_part(name):
     return lambda: frame_sequence()[name]
 
 
+# A frame abandoned by clearing DEC_CTRL bit 3, then a fresh frame, played after the
+# sequence above with no reset between. The abandoned frame stops after 150 of its 160
+# steps, once block 0 has been sent, so that blocks 1 and 2 stay in the survivor ring.
+# None of their bits may reach the result stream after bit 3 is set again.
+
+RESTART_STEPS = 160
+ABANDONED_STEPS = 150
+
+
+@functools.lru_cache(maxsize=None)
+def restart_parts():
+    generator = np.random.default_rng(16)
+    frames = [closed_frame(generator, RESTART_STEPS) for _ in range(2)]
+    metrics = []
+    for bits in frames:
+        soft = viterbi.soft_values(viterbi.encode(bits), 64, 24.0, generator, limit=2047)
+        metrics.append([viterbi.branch_metrics(int(a), int(b)) for a, b in soft])
+
+    # Decode the abandoned frame past the start of block 2
+    part = frame_sequence()[SEQUENCE[-1][0]][0].next_part("frames_abandoned")
+    part.write(FRAME_STEPS, RESTART_STEPS)
+    part.feed(padded_words(generator, metrics[0][:ABANDONED_STEPS]))
+    results = part.finish(1)
+    if decoded_bits(results) != frames[0][:64]:
+        raise CaseError(f"{part.name}: block 0 does not decode to the bits that were sent")
+    parts = {part.name: (part, results)}
+
+    # Clear bit 3, set it again and decode a fresh frame
+    part = part.next_part("frames_restart")
+    part.write(DEC_CTRL, DECODED_RESULTS | SEQUENCE_TILE)
+    part.write(DEC_CTRL, DECODER_ENABLE | DECODED_RESULTS | SEQUENCE_TILE)
+    part.feed(padded_words(generator, metrics[1]))
+    results = part.finish((RESTART_STEPS + 63) // 64)
+    check_decoding(part.name, results, frames[1:], metrics[1])
+    parts[part.name] = (part, results)
+    return parts
+
+
+def restart_part(name):
+    return lambda: restart_parts()[name]
+
+
 # A long frame through a branch-metric tile, then a 448-step frame straight into the
 # add-compare-select tile with no reset between. The testbench holds out_ready low
 # through the second frame. The result path takes three decoded words, so blocks 3 to
@@ -740,6 +782,8 @@ CASES = {
     "frames_short_64": sequence_part("frames_short_64"),
     "frames_short_65": sequence_part("frames_short_65"),
     "frames_short_128": sequence_part("frames_short_128"),
+    "frames_abandoned": restart_part("frames_abandoned"),
+    "frames_restart": restart_part("frames_restart"),
     "decode_long": decode_part("decode_long"),
     "decode_hold": decode_part("decode_hold"),
     "multicast": case_multicast,

@@ -622,6 +622,42 @@ def test_decoded_words_are_dropped_with_bit_4_clear():
     assert top.results == [] and top.settled()
 
 
+def test_clearing_bit_3_drops_the_frame_but_not_the_word_at_the_output():
+    generator = np.random.default_rng(32)
+    top = acs_top(4, 160)
+    frames = [gen_cases.frame_bits(generator, 160) for _ in range(2)]
+    metrics = [[pack_word(viterbi.branch_metrics(64 * (1 - 2 * a), 64 * (1 - 2 * b)))
+                for a, b in viterbi.encode(bits)] for bits in frames]
+
+    # Block 0 of the first frame waits at the output when bit 3 is cleared, and leaves when released
+    top.hold_results(True)
+    top.feed(metrics[0][:150])
+    top.run()
+    assert top.results == [] and len(top.decoded) == 1
+    waiting = list(top.decoded)
+    top.access(True, DEC_CTRL, 0x10 | 4)
+    assert top.decoded == waiting and top.decoder.steps == []
+    top.access(True, DEC_CTRL, 0x18 | 4)
+    top.hold_results(False)
+    assert top.results == waiting
+    top.results.clear()
+
+    top.feed(metrics[1])
+    top.run()
+    assert gen_cases.decoded_bits(top.results) == frames[1]
+
+
+def test_held_words_leave_in_order_on_release():
+    top = acs_top(6, 64)
+    top.hold_results(True)
+    top.feed([pack_word(viterbi.branch_metrics(64, 64))] * 128)
+    top.run()
+    assert top.results == [] and len(top.decoded) == 2
+    waiting = list(top.decoded)
+    top.hold_results(False)
+    assert top.results == waiting and top.decoded == []
+
+
 def test_multicast_delivers_every_word_to_every_destination():
     top = Top()
     senders = {0: "or v0, zero, in, send\nnop\nnop\nnop\nnop\n",

@@ -85,6 +85,7 @@ class Top:
         self.tiles = [Tile(lanes, f"tile {index}") for index in range(TILES)]
         self.samples = deque()
         self.results = []
+        self.result_hold = False
         self.issued = 0
         self.reset_core()
 
@@ -99,6 +100,7 @@ class Top:
         self.frame_words = 0
         self.fifos = [deque() for _ in range(TILES)]
         self.decoder = Decoder()
+        self.decoded = []
 
     def feed(self, words):
         self.samples.extend(words)
@@ -124,9 +126,13 @@ class Top:
             return True, 0 if write else self.xbar_sel[address - XBAR_SEL]
         if address == DEC_CTRL:
             if write:
-                if data & DECODER_ENABLE and not self.dec_ctrl & DECODER_ENABLE:
+                # Setting bit 3 starts a frame, and clearing it also drops the decoded words not yet sent,
+                # except one that already waits at the result stream
+                if (data ^ self.dec_ctrl) & DECODER_ENABLE:
                     self.decoder.start_frame()
                     self.frame_words = 0
+                if self.dec_ctrl & DECODER_ENABLE and not data & DECODER_ENABLE:
+                    del self.decoded[1:]
                 self.dec_ctrl = data & 0x1F
             return True, 0 if write else self.dec_ctrl
         if address == FRAME_STEPS:
@@ -167,6 +173,14 @@ class Top:
 
     # Streams
 
+    def hold_results(self, hold):
+        """Hold out_ready low, or release it and send the decoded words that waited."""
+        self.result_hold = hold
+        if not hold:
+            self.results.extend(self.decoded)
+            self.decoded.clear()
+            self.run()
+
     def _deliver(self, index, word):
         """Word as it enters the input queue of tile index."""
         if not self.dec_ctrl & DECODER_ENABLE or self.dec_ctrl & 0x7 != index:
@@ -185,7 +199,7 @@ class Top:
             destinations = [index for index in range(TILES) if self.xbar_sel[index] == source]
             to_result = (self.xbar_sel[RESULT_DESTINATION] == source
                          and not self.dec_ctrl & DECODED_RESULTS)
-            if not destinations and not to_result:
+            if not destinations and not to_result or to_result and self.result_hold:
                 continue
             words = self.samples if source == SAMPLE_SOURCE else self.fifos[source]
             while words and all(len(self.tiles[index].queue) < QUEUE_DEPTH for index in destinations):
@@ -201,7 +215,11 @@ class Top:
         if not self.dec_ctrl & DECODER_ENABLE or self.dec_ctrl & 0x7 != index:
             return
         words = self.decoder.take(*decision, self.frame_steps)
-        if self.dec_ctrl & DECODED_RESULTS:
+        if not self.dec_ctrl & DECODED_RESULTS:
+            return
+        if self.result_hold:
+            self.decoded.extend(words)
+        else:
             self.results.extend(words)
 
     def run(self, limit=5_000_000, burst=1024):

@@ -1492,9 +1492,11 @@ module vcp_tb;
 
   // Frame starts and frames of 64 steps or fewer. The parts play in order with no reset between, so
   // that every frame follows an earlier one in the survivor ring and the path metrics. Each part after
-  // the first only writes FRAME_STEPS while the streams are quiet.
+  // the first only writes FRAME_STEPS or DEC_CTRL while the streams are quiet. The last two parts stop
+  // a frame after 150 of its 160 steps, clear DEC_CTRL bit 3, set it again and decode a fresh frame.
   task automatic test_frames_short_start();
-    string parts [5] = '{"frames_start", "frames_short_24", "frames_short_64", "frames_short_65", "frames_short_128"};
+    string parts [7] = '{"frames_start", "frames_short_24", "frames_short_64", "frames_short_65", "frames_short_128",
+                         "frames_abandoned", "frames_restart"};
     power_up();
     set_back_pressure(4, 12);
     foreach (parts[i]) begin
