@@ -246,16 +246,26 @@ after the scan swap, or about 116 by 58 um. The first synthesis at 8 lanes gave 
 Top
 ~~~
 
-The top is a rectangle of about 554 by 179 um. Tiles stand in four columns of two. Column ``c`` holds tile ``2c`` in
+The top is a rectangle of about 554 by 184 um. Tiles stand in four columns of two. Column ``c`` holds tile ``2c`` in
 the lower row in R0 and tile ``2c+1`` in the upper row mirrored (MX), so every tile's pins face the central spine and
 the pipeline runs west to east. The width is 4 x 130.7 um of tiles, 3 x 8 um of channels and a few microns of
-margin. The height is 2 x 65.3 um of tiles, a spine of about 46 um and margin.
+margin. The height is 2 x 65.3 um of tiles, a spine of 51.6 um (191 rows) and margin.
 
 In the spine segment of column ``c`` stand the four FIFO macros of tiles ``2c`` and ``2c+1``, upright (28 um tall)
 in R0 or MY so that their west-edge pins face their FIFO logic, with the capture, head and destination registers of
-those tiles beside them. The two survivor macros stand in the segment of column 3, near the output stream. The ring
-node, loader and clock root stand at the spine centre. The channels between tiles are 8 um wide and plain (a
-placement blockage, routing only).
+those tiles beside them. In columns 0 and 3 each pair stands beside its tile's output pins. In columns 1 and 2 the
+pairs stand at the outer end of the column, so that no macro lies within about 70 um of the centre channel. The
+two survivor macros stand in the segment of column 3, near the output stream. The ring node, loader and clock root
+stand at the spine centre. The channels between tiles are 8 um wide and plain (a placement blockage, routing only).
+
+The spine carries every crossbar bus along the die, and the crossbar's horizontal traffic sets its height and the
+macro positions. Wherever the 9:1 selects stand, about nine 128-bit buses cross the middle of the spine, and the
+placer gathers the selects there. A macro pair blocks M1 to M4 over 28 um of the spine's height. With the first
+plan's 46 um spine and the FIFO 3 pair beside the centre channel, 1,520 to 1,720 nets crossed that pair, against
+about 1,300 horizontal tracks in the spine. Global routing of that placement with ideal clocks left an overflow
+of 3,573 (3,226 of it at that pair) after 5 congestion iterations and had not cleared it after 18 extra
+iterations. With the inner pairs moved outward and 20 more rows, which add about 280 tracks at every cut, the
+overflow was 205 after 5 iterations and 0 after 18 extra iterations.
 
 Samples enter on the west edge at the spine and results leave on the east edge. The ring pins are on the north edge
 over the centre channel, and the clock, reset and test pins on the south edge over the centre channel. The top
@@ -320,8 +330,8 @@ Sizes and margins
      - 130.68 x 65.34 um
      - 4,762 um2 at 58%, 2:1
    * - Top outline
-     - about 554 x 179 um
-     - 4 columns, 2 rows, 46 um spine
+     - about 554 x 184 um
+     - 4 columns, 2 rows, 51.6 um spine
    * - IR drop
      - 1.0% tile, 2.0% top
      - 3% shared by the levels

@@ -232,10 +232,13 @@ tile-gds: tile-eco
 tile-final: tile-gds
 
 # Hand-off views of the final tile, one session a corner
+# They replace the placed views that the top reads, unless another folder is named.
+TILE_HANDOFF_DIR ?= $(TILE_BUILD)/views
+export TILE_HANDOFF_DIR
 TILE_HANDOFF_STAMP = $(TILE_BUILD)/9_handoff.stamp \
-  --output $(TILE_BUILD)/views/vcp_tile.lef --output $(TILE_BUILD)/views/vcp_tile.v \
-  --output $(TILE_BUILD)/views/vcp_tile.sdc \
-  $(foreach corner,ss tt ff,--output $(TILE_BUILD)/views/vcp_tile_$(corner).lib --output $(TILE_BUILD)/views/vcp_tile_$(corner).spef) \
+  --output $(TILE_HANDOFF_DIR)/vcp_tile.lef --output $(TILE_HANDOFF_DIR)/vcp_tile.v \
+  --output $(TILE_HANDOFF_DIR)/vcp_tile.sdc \
+  $(foreach corner,ss tt ff,--output $(TILE_HANDOFF_DIR)/vcp_tile_$(corner).lib --output $(TILE_HANDOFF_DIR)/vcp_tile_$(corner).spef) \
   $(TILE_BUILD)/final.odb $(TILE_SDC) flow/common/platform.mk flow/common/liberty.tcl flow/tile/handoff.tcl
 
 tile-handoff: tile-final
@@ -244,7 +247,7 @@ tile-handoff: tile-final
 	  echo "handoff: $$corner"; \
 	  $(TILE_ENV) CORNER=$$corner $(call openroad_tcl,flow/tile/handoff.tcl,$(TILE_BUILD)/9_handoff_$$corner.log); \
 	done; \
-	ls $(TILE_BUILD)/views; \
+	ls $(TILE_HANDOFF_DIR); \
 	$(STAMP) commit $(TILE_BUILD)/9_handoff.stamp
 
 # Layout picture of the routed tile

@@ -19,7 +19,7 @@ TOP_OPENROAD := $(OPENROAD) -no_splash -no_init -threads $(TOP_THREADS)
 TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIEWS)/vcp_tile_ff.lib \
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
-.PHONY: top-synth top-floorplan top-global top-place top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
 .PHONY: top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco top-gds top-final top-route-picture
 
 # Synthesis at the slow corner, the tile as a Liberty cell
@@ -252,6 +252,11 @@ top-route-picture: top-final
 # Layout picture of the placement
 top-picture: top-place
 	$(TOP_OPENROAD) -python -exit $(TOP_FLOW)/picture.py $(TOP_BUILD)/placed.odb $(TOP_BUILD)/reports/placed.png
+
+# Floorplan and scan targets
+top-check: top-place
+	$(TOP_OPENROAD) -python -exit scripts/check_floorplan.py --targets $(TOP_FLOW)/targets.json \
+	  --floorplan $(TOP_BUILD)/2_1_floorplan.odb --placed $(TOP_BUILD)/placed.odb
 
 # Constraints and taps by sign-off, on the placed database
 top-early: top-place

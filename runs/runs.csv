@@ -14,3 +14,11 @@ vcp_top_global_regions,2026-12-20,1b5d9c8,vcp_top,global_placement,,,,,,,,,eleve
 vcp_top_probe_ports,2026-12-20,6439df7,vcp_top,global_route,-0.2496,-5.6196,-0.0119,4529,,,77,,tile and stream registers fixed beside their pins; probe on the placement with ideal clocks and 5 congestion iterations; selects of tiles 0 and 1 at the spine centre; placement WNS +2.5 ps
 vcp_top_probe_heads,2026-12-20,6439df7,vcp_top,global_route,-0.1212,-2.1861,-0.0119,3573,,,77,,FIFO heads fixed beside their macros too; one tie cell per tied pin; M6-M7 adjustment 0.1; overflow at FIFO 3 and the centre channel; placement WNS +37.4 ps
 vcp_top_probe_cones,2026-12-20,6439df7,vcp_top,global_route,-0.2540,-47.9193,-0.0119,81900,,,77,,fan-in cones of the fixed registers seeded beside them and incremental global placement; all nine buses along the full spine; taken out again
+vcp_tile_cts_arrival_order,2026-12-20,6439df7,vcp_tile,cts,0.00327,0.0,0.00476,,,5451,66,,chains reordered by clock arrival alone after the tree (first RTL); 1591 hold endpoints and 2271 hold buffers; 1442 of them on SI pins
+vcp_tile_cts_scan_order,2026-12-20,bd1b5ce,vcp_tile,cts,0.00372,0.0,0.00270,,,5464,66,,chains reordered by hold shortfall below the common clock driver; 706 hold endpoints and 1065 hold buffers; scan_en buffered
+vcp_tile_grt_gate_budget,2026-12-20,6439df7,vcp_tile,global_route,-0.05657,-0.07704,0.00393,0,,5529,67,,in_valid and load_valid still at the 540 ps budget; load_valid to the intake gate enable -56.6 ps after repair; stage stopped at its 20 ps limit
+vcp_tile_grt,2026-12-20,bd1b5ce,vcp_tile,global_route,-0.00228,-0.00716,-0.03389,0,,5504,67,,in_valid and load_valid at 150 ps; setup -118.9 ps before repair; hold left -33.9 ps on an SI hop inside the intake branch (74 ps of skew at FF)
+vcp_top_probe_heads_50,2026-12-20,9c7c874,vcp_top,global_route,,,,,,,77,,kept placement (46 um spine; FIFO 3 beside the centre channel) with the stage's 50 congestion iterations and ideal clocks; stopped in iteration 19 after 44 minutes with overflow left; no layer table
+vcp_top_probe_centre,2026-12-20,9c7c874,vcp_top,global_route,-0.0896,-1.2188,-0.0119,205,,,75,,inner columns' FIFO pairs at the outer column ends and spine 191 rows (die 554.31 x 183.87); 5 congestion iterations; overflow at the FIFO 3 pair; placement WNS +48.7 ps
+vcp_top_probe_centre_50,2026-12-20,9c7c874,vcp_top,global_route,-0.0969,-1.5858,-0.0119,0,,,75,,same placement with the stage's 50 congestion iterations and ideal clocks; overflow 0 after 18 extra iterations (17 min); before repair
+vcp_top_cts_interim,2026-12-20,9c7c874,vcp_top,cts,0.0095,,-0.1625,,,,75,,same placement; make top-cts refuses the tile views (2967.5 ps insertion); with the copied tile insertion the hold repair at FF stopped on RSZ-0060 after 6188 buffers (2037 endpoints; -245.6 ps at start)

@@ -72,6 +72,72 @@ the port registers on the intake branch are clocked later, and on short paths be
 branches. In the shift mode, with the clock gates' shift arcs restored, the chains had 2.9 ps of hold slack before
 their repair and 4.7 ps after it.
 
+Chains in clock order
+---------------------
+
+Cause
+~~~~~
+
+A count of the hold buffers after the tree, by the pin that each chain of buffers ends on, showed that most of
+them served the scan chains, not the functional paths: 1,442 of 2,271 drove an SI pin, in the first tree of the
+current RTL. The chains were stitched by placement after global placement, so neighbouring flops often sat on
+different gated branches (the four queue entries, the 16 instruction entries and the 96 register-file elements each
+have their own gate). With 5% OCV on the clock network, a hop from QN to the next SI misses hold whenever the
+capture clock, derated late, comes after the launch clock, derated early, by more than the clock-to-output covers,
+and the derate counts on the whole path below the two flops' common clock driver. At FF that path is 150 to 190 ps,
+so even flops with equal arrival miss by about 15 ps when their common driver sits near the root.
+
+Fix
+~~~
+
+``flow/tile/scan_order.py`` reorders each chain after the tree and before repair, with the same members and ends.
+The tree stage writes the clock arrival at FF of every flop and of every clock buffer and gate. The walk starts at
+the scan input and takes as next flop the one with the least distance plus 2 um for each picosecond of estimated
+hold shortfall, where the shortfall is ``1.05 capture - 0.95 launch - 0.1 common - 6 ps`` and ``common`` is the
+arrival at the lowest shared clock driver. Buffers that the placement repair had put on SI nets, and which lost
+their loads, are removed.
+
+.. code-block:: text
+
+   scan_order: chain 0: wire 2607 -> 3839 um, hops short of hold 910 -> 250, summed shortfall 5295 -> 252 ps
+   scan_order: chain 1: wire 3361 -> 4565 um, hops short of hold 590 -> 154, summed shortfall 3889 -> 295 ps
+   scan_order: removed 58 buffers left without a load
+
+A first version that looked at the arrivals alone, without the derate and the common path, cut the summed
+lateness from 2,740 to 116 ps by its own measure but left the hold buffers at 2,271, which showed that the derate
+below the common driver, not the arrival order, set the need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage)
+     - Placement order
+     - Arrival order
+     - Order by hold shortfall
+   * - Hold endpoints failing before repair
+     - not counted (first RTL: 1,764)
+     - 1,591
+     - 706
+   * - Hold buffers
+     - 2,629 (first RTL)
+     - 2,271
+     - 1,065
+   * - Chain wire (um, both chains)
+     - 5,968
+     - 6,379
+     - 8,404
+   * - Cell area (um2), utilization
+     - 5,474, 66%
+     - 5,451, 66%
+     - 5,464, 66%
+
+The first two columns come from the RTL before the start metrics of the add-compare-select were added (23 cells
+fewer), the last from the current RTL. The remaining hold buffers sit on the register-file and instruction entries, whose elements are interleaved by bit,
+and on the input ports. Two more changes went into the same runs: ``scan_en`` and ``test_mode`` are buffered at
+placement with their case analysis lifted (global routing had warned of a 4,945-pin ``scan_en`` net), and the
+minimum input delay of the registered inputs is 20 ps, the least clock-to-output of a kit flop at FF (22.3 ps,
+SLVT), in place of 0.
+
 Open
 ----
 

@@ -290,3 +290,174 @@ the selects of tiles 0 and 1 beside their tiles without drawing every bus throug
 with the selects of each column kept between its two FIFO pairs, and more horizontal room past the macros, for
 example FIFO pairs against one edge of the spine. Neither has run. Every figure rests on the tile's placed views
 and on the SRAMs' typical-only view, so all are estimates.
+
+Fifty congestion iterations on the kept placement
+-------------------------------------------------
+
+The kept placement (registers and FIFO heads fixed, 46 um spine) was routed by ``make top-grt-probe`` with
+``TOP_PROBE_ITERATIONS=50``, the stage's own layers, adjustments and iteration count, and ideal clocks. The
+placement prerequisite was left out of the make run (``-o top-place``), because the RTL has changed since the
+last synthesis. The router starts another extra iteration only while overflow is left. Each iteration took about
+two minutes, and the run was stopped in iteration 19 after 44 minutes, so that the changed floorplan below could
+be routed in its place. No layer table was written, so the last figures for this placement remain those after
+5 iterations (491, 673 and 2,389 on M2, M4 and M6). The hot spot at FIFO 3 was still there after 18 extra
+iterations.
+
+Cause
+-----
+
+The nets that cross each x of the spine were counted from ``placed.def`` by their bounding boxes, clocks left
+out. This is a lower bound on the horizontal demand at that place. The overflow is that of the 5-iteration
+probe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place in the kept placement
+     - x (um)
+     - Nets crossing
+     - Overflow after 5 iterations
+   * - FIFO 2 pair
+     - 213 to 230
+     - 1,170 to 1,360
+     - 112
+   * - FIFO 3 pair, beside the centre channel
+     - 254 to 271
+     - 1,520 to 1,720
+     - 3,226
+   * - Halo and centre channel
+     - 271 to 281
+     - 1,700 to 1,720
+     - 142
+   * - FIFO 4 pair
+     - 352 to 369
+     - 1,060 to 1,230
+     - 13
+
+A macro pair blocks M1 to M4 over 28 um of the spine, which leaves about 1,300 horizontal tracks in the spine past
+it, and the rest must climb onto M6 over the tiles. The crossing count peaks in the middle of the spine wherever
+the selects stand: a tile input west of the centre needs either the four eastern buses or its own select's output
+to cross, so about nine 128-bit buses (1,150 wires) cross the middle in every placement. The FIFO 3 pair stood
+exactly there.
+
+Fix
+---
+
+Both changes went into one run.
+
+* ``flow/top/macros.py`` stands the pairs of the two inner columns at the outer end of their columns. Column 1
+  now has FIFO 2 at x = 146.6 um and FIFO 3 at 187.3 um (213.5 and 254.2 before), column 2 has FIFO 4 at 354.5
+  um and FIFO 5 at 395.2 um (352.2 and 392.9 before). No macro stands within 69 um of the centre channel. The
+  heads of FIFOs 1 and 2 now stand up to 26 um from their read ports, because the two pairs are only 14 um apart
+  and the short rows between them are cut.
+* ``flow/top/floorplan.tcl`` makes the spine 191 rows (51.57 um) in place of 171 (46.17 um). The die grows from
+  554.31 by 178.74 um to 554.31 by 183.87 um, and every cut across the spine gains about 280 horizontal tracks on
+  M2, M4 and M6.
+
+Two other candidates were left out. A pair against one edge of the spine leaves the same free height, so the
+same tracks at its cut, and the capture registers of a column's two tiles stand along both spine edges beside
+the output pins, where the pairs of the outer columns stand. Keeping each column's selects between its FIFO pairs
+draws every bus along the whole spine, which is the cone seeding above, where the demand doubled.
+
+Result
+------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              902678        301121           33.36%             0 /  0 /  0
+   M4              814359        318060           39.06%             0 /  0 /  0
+   M6             1338823        305554           22.82%             0 /  0 /  0
+   Total          7189485       1296757           18.04%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:17:00
+
+.. image:: vcp_top_probe_centre.png
+
+The probe's own picture of the 50-iteration run stopped on the missing congestion report, which the router
+writes only with overflow left, so ``flow/top/grt_probe.tcl`` now leaves an empty report in that case. The picture
+is the 5-iteration probe of the new placement. Its 205 of overflow lie at the FIFO 3 pair in its new place
+(x = 180 to 210 um), and 50 iterations cleared them after 18 extra iterations. The selects still
+gather in the middle of the spine, now spread over x = 205 to 320 um, and the FIFO 3 pair is still crossed by
+1,420 to 1,645 nets. The two changes ran together and their shares were not separated, but the crossing count
+at the worst pair fell by only about 75 nets, so the extra rows probably did most of the work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kept placement (46 um spine)
+     - Centre free, 52 um spine
+   * - Die (um)
+     - 554.31 x 178.74
+     - 554.31 x 183.87
+   * - SS setup WNS at placement (ps)
+     - +37.4
+     - +48.7
+   * - Hold endpoints missing at FF, ideal clocks
+     - 133
+     - 130
+   * - Overflow on M2, M4, M6 after 5 iterations
+     - 491, 673, 2,389
+     - 85, 61, 59
+   * - Total overflow after 5 iterations
+     - 3,573
+     - 205
+   * - Total overflow with the stage's 50 iterations
+     - not finished (stopped in iteration 19 after 44 minutes)
+     - 0, after 18 extra iterations
+   * - Routing demand after 5 iterations
+     - 1,229,861
+     - 1,264,449
+   * - Wirelength (um)
+     - 781,517 (5 iterations)
+     - 796,671 (5 iterations), 822,849 (50)
+   * - SS setup WNS, TNS on the global routes, before repair (ps)
+     - -121.2, -2,186.1 (5 iterations)
+     - -89.6, -1,218.8 (5 iterations); -96.9, -1,585.8 (50)
+
+The worst path on the 50-iteration routes runs from the core reset synchronizer through the survivor buffer's
+frame-start logic, with a 307 ps slew at the synchronizer's output, which is repair work. The probe does not
+repair, and the stage repairs on these parasitics before it applies its 20 ps limit.
+
+The floorplan check (``make top-check``, new, with ``flow/top/targets.json``) passes on outline, aspect,
+utilization, pin sides and layers, supply layers, keep-outs and macro orientation. It fails on the scan chains:
+the 16 core chains end at a tile's ``scan_in``, because the check script does not follow a chain through
+``vcp_tile``, and the top's targets give those pins under a key that the script does not read. That does not
+depend on the floorplan, and the script was not changed. The targets gained the supply layers (M1 to M9), without
+which the script stopped, and the signal layers are now M1 to M7, as in the plan. The aspect target is now 3.01.
+``signoff run signoff/vcp_top.toml --early build/vcp_top/placed.odb`` gave SIGNOFF PARTIAL with lock, placement
+(taps), constrained, exceptions and sdc passed.
+
+Clock tree
+----------
+
+``make top-cts`` stops at its own guard with the tile's views in the repository's build:
+
+.. code-block:: text
+
+   Error: cts.tcl, 47 cts: the tile's SS view gives 2967.54248 ps of insertion, over 600 ps; it was written before the tile's clock tree
+
+With ``TOP_TILE_VIEWS=build/vcp_top/interim_views`` (the same views with the tile's tree report copied into the
+clock pin, as in the first route) the tree was built and the setup repair ended at +9.5 ps, but the hold repair
+at FF stopped on the buffer limit:
+
+.. code-block:: text
+
+   top registers                       4924    454.9   510.6   572.2   117.3
+   tile registers (pin + insertion)       8    379.7   512.4   645.7   266.0
+   [INFO RSZ-0046] Found 2037 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -245.561 | -254376.125 | load_rdata[125]$_DFFE_PP_/D
+       final |       0 |    6188 |            0 |    +0.6% | -162.477 | -123549.836 | stage[6].u_fifo.capture_data[71]$_DFF_P_/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The two worst endpoints capture tile outputs, and the cause was not looked into. ``make top-grt`` therefore did
+not run on this placement.
+
+Not checked
+-----------
+
+The stages that ran are floorplan, global placement, placement, the probe (5 and 50 iterations), the floorplan
+check, the early sign-off and the clock tree up to its hold repair. Synthesis did not run again, so these figures
+come from the same netlist as the kept placement. Which of the two changes cleared the overflow, the clock tree
+with the tile's own views, detailed routing and the 50-iteration figure of the kept placement were not obtained.
+Every figure rests on the tile's placed views and on the SRAMs' typical-only view, so all are estimates.

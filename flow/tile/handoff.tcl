@@ -2,7 +2,7 @@
 
 source flow/common/liberty.tcl
 set out $::env(BUILD_DIR)
-set views $out/views
+set views $::env(TILE_HANDOFF_DIR)
 set corner [string tolower $::env(CORNER)]
 file mkdir $views
 read_db $out/final.odb

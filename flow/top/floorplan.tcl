@@ -17,7 +17,7 @@ read_verilog $build/synth.v
 link_design vcp_top
 
 # Size the die from the tile
-# Four columns of tiles with 8 um channels, two rows around a 46 um spine, and a few rows
+# Four columns of tiles with 8 um channels, two rows around a 51.6 um spine, and a few rows
 # of margin on every edge for the port pins.
 set site_width 0.054
 set row_height 0.270
@@ -25,7 +25,11 @@ set tile [[ord::get_db] findMaster vcp_tile]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
 set channel 8.0
-set spine [expr {171 * $row_height}]
+
+# Make the spine 191 rows high
+# The plan's 171 rows leave about 1,300 horizontal tracks in the spine past a FIFO macro pair, and up to 1,230
+# nets cross the pair of FIFO 4. Each extra row adds about 14 tracks on M2, M4 and M6.
+set spine [expr {191 * $row_height}]
 set margin_x [expr {70 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {4 * $tile_width + 3 * $channel + 2 * $margin_x}]

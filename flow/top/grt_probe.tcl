@@ -17,8 +17,16 @@ set_global_routing_layer_adjustment M6-M7 $::env(TOP_GRT_UPPER_ADJUSTMENT)
 # Route with congestion allowed, so that every run reports its overflow
 # The clocks are still ideal here, so each clock net is routed as one unbuffered net. The iterations are
 # few because each took about two minutes with overflow left, and the count only has to rank placements.
+set congestion $build/reports/5_0_${name}_congestion.rpt
+file delete $congestion
 global_route -congestion_iterations $::env(TOP_PROBE_ITERATIONS) -allow_congestion -verbose \
-    -congestion_report_file $build/reports/5_0_${name}_congestion.rpt
+    -congestion_report_file $congestion
+
+# Leave an empty report when nothing overflows
+# The router writes the file only with overflow left, and the picture reads it.
+if {![file exists $congestion]} {
+    close [open $congestion w]
+}
 
 # Timing on the global routes, ideal clocks
 estimate_parasitics -global_routing

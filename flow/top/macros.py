@@ -133,6 +133,14 @@ for c in range(4):
     lowest = columns[c] + HALO_X
     highest = columns[c] + tile_width - pair_pitch - pair_width
     x = min(max(centre - pair_pitch / 2 - pair_width / 2, lowest), highest)
+
+    # Move the inner columns' pairs to the outer end of their columns
+    # All nine crossbar buses cross the middle of the spine, and a macro pair there leaves M2 and M4 free over
+    # less than half of its height, so no macro stands within about 70 um of the centre channel.
+    if c == 1:
+        x = lowest
+    elif c == 2:
+        x = highest
     for k, t in enumerate((2 * c, 2 * c + 1)):
         place_pair(fifo[(t, "lo")], fifo[(t, "hi")], x + k * pair_pitch, sram_height)
         fifo_west[t] = x + k * pair_pitch

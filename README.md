@@ -18,34 +18,29 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Trellis step | at most 8 cycles | 8 cycles | bench `test=workload` | `cf64bff` |
-| Decoded throughput | at least 112 Mbit/s | 112.51 Mbit/s | bench `test=workload` | `cf64bff` |
-| Tile cells at synthesis | planned 28,000 (ceiling 56,000) | 32,223 | `runs/vcp_tile_synth_lanes.rst` | `cf64bff` |
-| Top cells at synthesis | planned 17,000 (ceiling 34,000) | 22,341 | `runs/vcp_top_synth.rst` | `46a01ed` |
-| Tile setup at SS, placed | WNS no worse than -56 ps | +0.28 ps | `runs/vcp_tile_place.rst` | `cf64bff` |
-| Top setup at SS, placed | WNS no worse than -56 ps | +135.0 ps | `runs/vcp_top_place.rst` | `ffa51a1` |
-| Tile setup at SS, global route | no negative slack | -1.7 ps (hold +5.0 ps) | `runs/vcp_tile_route.rst` | `1b5d9c8` |
+| Trellis step | at most 8 cycles | 8 cycles | bench `test=workload` | `f5592fc` |
+| Decoded throughput | at least 112 Mbit/s | 112.51 Mbit/s | bench `test=workload` | `f5592fc` |
+| Tile cells at synthesis | planned 28,000 (ceiling 56,000) | 32,200 | `make tile-synth` | `6439df7` |
+| Top cells at synthesis | planned 17,000 (ceiling 34,000) | 22,341 (before the review fixes) | `runs/vcp_top_synth.rst` | `46a01ed` |
+| Tile setup at SS, placed | WNS no worse than -56 ps | -0.3 ps | `make tile-place` | `bd1b5ce` |
+| Tile setup and hold after the clock tree | no negative slack | setup +3.7 ps, hold +2.7 ps (placement parasitics) | `runs/vcp_tile_cts.rst` | `bd1b5ce` |
+| Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
+| Top global route overflow, placed | none | 3,573 (probe, 5 iterations) | `runs/vcp_top_route.rst` | `9c7c874` |
 | Setup at SS, hold at SS and FF, routed | no negative slack | not yet run | | |
-| core_clk insertion inside the tile | plan 250 ps | 317 to 381 ps at SS | `runs/vcp_tile_cts.rst` | `1b5d9c8` |
+| core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps | `runs/vcp_tile_cts.rst` | `1b5d9c8` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | not yet measured on a routed design | | |
 | SLVT share | at most 32% a level | tile 6.1%, top 1.2% (placed databases) | `scripts/vt_share.py` on the placed netlists | `cece3c3` |
-| Idle over full-load power | at most 15% | not yet run | | |
+| Idle over full-load power | at most 15% | 7.46% before the top's new clock gates (placed netlists, ideal 50 ps clocks, TT, an estimate) | `make power-ratio OWN_POWER_ARGS="--ideal-clock-slew 50"` | `76e1d57` |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | | |
-| Mutants caught (top, tile) | 26 of 30 and 14 of 20 | top 28 and 17, tile 26 and 16 | CI `ci-function` | `46a01ed` |
-| Coverage, lines and branches | 90% each | top 99.7% and 99.7%, tile 99.2% and 99.0% | CI `ci-function` | `46a01ed` |
+| Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
+| Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
 
-## Status
-
-Closed: the reference model and its cases, the RTL of both levels at full size, the testbench (every run passes
-at both levels, and the mutant check passes), constraints for both modes at both levels, and the flow through
-placement at both levels within 5% of the period at SS.
-
-Open: routing, GDS, hand-off views and the full `signoff run` at both levels. The tile's clock tree and global
-route have run, and its first detailed route was stopped with 17,951 markers on M2 and M3
-(`runs/vcp_tile_route.rst`). The top's clock tree ran on interim tile views, and its global route overflows in the
-spine centre (`runs/vcp_top_cts.rst`). The project's own scripts for flat timing, skew and insertion, SLVT share and
-idle power exist and fail on bad inputs in CI, but have only run on placement data, so their rows in
-`signoff/pending` are placement estimates. RTL freeze is not declared. The design is not signed off.
+Surviving mutants that no port can show: top 7 (a write enable for register 12, which does not exist), top 19 (the
+survivor macro's write clock inverted, which shows only if one address is read and written in one cycle, which the
+traceback never does), top 100 (the tile's check of vector indices 12 to 15, which the loader refuses first) and
+tile 103 (the intake gate held open, whose only effect is on ``load_error`` while ``load_ack`` is 0). The run
+``test=frames_short_start`` abandons a frame, clears ``DEC_CTRL`` bit 3 and decodes a fresh one, which catches the
+decoder's clear.
 
 ## Tools
 
