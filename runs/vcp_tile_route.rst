@@ -225,3 +225,73 @@ The placement density target went back to 0.66 after this run, because 0.60 cost
 relieved the north rows only a little. The per-layer global-route adjustments and the corrected setup-limit check
 of the global-route stage stay. The next attempt must make room for the hold buffers at the ports, or need fewer of
 them, before it routes again.
+
+Third attempt
+-------------
+
+Cause and fixes
+~~~~~~~~~~~~~~~
+
+Three changes went in from the clock tree onwards (``runs/vcp_tile_cts.rst``, Chains in clock order): the chains are
+reordered after the tree by their hold shortfall, which halved the hold buffers (1,065 against 2,271 on the same
+RTL), ``scan_en`` and ``test_mode`` are buffered at placement, and the registered inputs have a minimum delay of
+20 ps. The first global route of that database stopped at its setup limit on ``load_valid`` to the enable of the
+intake clock gate, at -56.6 ps after repair. ``in_valid`` and ``load_valid`` open that gate in the same cycle, as
+the interface says, but the constraints gave them the 540 ps budget of the registered inputs. They now have the
+150 ps of ``stall``, whose register at the top stands beside the pin in the same way. The tile's port table in
+``signoff/vcp_tile.toml`` has the same entry.
+
+Global route
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              100279         65514           65.33%             0 /  0 /  0
+   M3              221186        128972           58.31%             0 /  0 /  0
+   M4              250626        123051           49.10%             0 /  0 /  0
+   M5              239560         57032           23.81%             0 /  0 /  0
+   Before repair:  worst slack max -118.93   worst slack min -27.26   tns max -11798.08
+   After repair:   worst slack max -2.28     worst slack min -33.89   tns max -7.16
+   Design area 5504 um^2 67% utilization.
+
+The router needed 48 extra iterations, because it takes the tree's non-default rule off a clock net
+(``clknet_0_pipe_clk_regs``) and starts its iterations again. The setup misses before repair were the register
+file's write paths and the accumulate carry, which the placement estimate had read with a few picoseconds of
+slack. The hold miss left after repair is one scan hop inside the intake branch (``u_queue.arrival_data[113]`` to
+``[112]``), whose two clocks are 74 ps apart at FF on the global routes against a few picoseconds on the placement
+estimate. It is left to the ECO stage, on extracted parasitics.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers at its end
+     - Elapsed, 8 threads
+   * - 0
+     - 14,103 (first attempt 17,951)
+     - 33 min
+   * - 1
+     - 3,078
+     - 48 min
+   * - 2
+     - running
+     -
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3078.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     89      0     89      0
+   EOL                  0    136      0     40      0     90      0     11
+   Metal Spacing       10     47      0    473      0    210      0     33
+   Recheck              3    112      0     74      0     10      0      0
+   Short                0     99      2     47      2    189      1      3
+   eolKeepOut           0    729      0    141      0    402      0     36
+
+The first pass ended 21% below the first attempt's, and the second cut the markers by four fifths, which the two
+earlier attempts never reached because they were stopped in their first pass. The passes are slow: the machine ran
+other jobs beside the router, and every pass still visits most of the die while the markers are spread over it.

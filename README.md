@@ -21,11 +21,11 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Trellis step | at most 8 cycles | 8 cycles | bench `test=workload` | `f5592fc` |
 | Decoded throughput | at least 112 Mbit/s | 112.51 Mbit/s | bench `test=workload` | `f5592fc` |
 | Tile cells at synthesis | planned 28,000 (ceiling 56,000) | 32,200 | `make tile-synth` | `6439df7` |
-| Top cells at synthesis | planned 17,000 (ceiling 34,000) | 22,341 (before the review fixes) | `runs/vcp_top_synth.rst` | `46a01ed` |
+| Top cells at synthesis | planned 17,000 (ceiling 34,000) | 22,885 (5,031 flops, 48 clock gates) | `make top-synth` | `f5592fc` |
 | Tile setup at SS, placed | WNS no worse than -56 ps | -0.3 ps | `make tile-place` | `bd1b5ce` |
 | Tile setup and hold after the clock tree | no negative slack | setup +3.7 ps, hold +2.7 ps (placement parasitics) | `runs/vcp_tile_cts.rst` | `bd1b5ce` |
 | Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
-| Top global route overflow, placed | none | 3,573 (probe, 5 iterations) | `runs/vcp_top_route.rst` | `9c7c874` |
+| Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
 | Setup at SS, hold at SS and FF, routed | no negative slack | not yet run | | |
 | core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps | `runs/vcp_tile_cts.rst` | `1b5d9c8` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | not yet measured on a routed design | | |
@@ -42,6 +42,25 @@ tile 103 (the intake gate held open, whose only effect is on ``load_error`` whil
 ``test=frames_short_start`` abandons a frame, clears ``DEC_CTRL`` bit 3 and decodes a fresh one, which catches the
 decoder's clear.
 
+## Status
+
+RTL freeze is declared at commit `f5592fc`. Later RTL changes need a reason from a report, a review or a failing
+test. At freeze the tile is 130.68 x 65.34 um (core 129.60 x 63.72 um), with 32,200 cells and 4,771 um2 of cell
+area at floorplan, after the scan swap. The top is 554.31 x 183.87 um (the core is the whole die), with 22,885 cells and 3,579 um2 of cell area at
+floorplan beside 72,616 um2 of tiles and SRAM macros.
+
+Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
+the plan (S1 to S6 in the design review, S6 with its timing check still to run), the testbench (every run passes at
+both levels, and the mutant check passes), constraints for both modes at both levels, the flow through placement
+at both levels, and a top global route without overflow on ideal clocks.
+
+Open: the tile's detailed route, fill, ECO, GDS and hand-off views (`runs/vcp_tile_route.rst` gives the state of the
+latest run), the top's clock tree on the tile's routed views and everything after it, and the full `signoff run` at
+both levels. The project's own scripts for flat timing, skew and insertion, SLVT share and idle power fail on bad
+inputs in CI but have only run on placement data, so their rows in `signoff/pending` are placement estimates. The
+bench takes 44 to 53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not
+signed off.
+
 ## Tools
 
 The project needs the tools installed on the build machine: Yosys with `read_slang`, OpenROAD and OpenSTA,
@@ -55,7 +74,9 @@ signed off.
 make ci            # the test command: model tests, cases, four-state check, bench and mutants at both
                    # levels, the tile flow through placement with its checks, early sign-off at both levels
 make tile-place    # tile through placement
+make tile-handoff  # tile through routing, fill, ECO, GDS and its hand-off views
 make top-place     # top through placement, on the tile's views
+make signoff       # both levels to GDS, then signoff run at each level and the own scripts
 make cases         # regenerate tests/cases from the reference model
 ```
 
