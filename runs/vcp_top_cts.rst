@@ -96,3 +96,48 @@ resizer's buffer limit (RSZ-0060) after 5,804 hold buffers, with 2,632 endpoints
 capture registers at the tile outputs. The arrivals above are at SS only, from placement parasitics, and no FF
 figure of the tree was taken. The stage is rerun through ``make top-cts`` once the routed tile's views replace the
 placed ones.
+
+Tree on the tile's global-route views
+-------------------------------------
+
+Views used
+~~~~~~~~~~
+
+The tile's detailed route had not finished, so its timing views were written by hand from its global-route
+database (``build/vcp_tile/5_1_grt.odb``, clock tree and repairs included, placement parasitics), one corner a
+session, into ``build/vcp_tile/views_grt``, and the top ran ``make top-cts TOP_TILE_VIEWS=build/vcp_tile/views_grt``
+from synthesis on the frozen RTL and the new spine (``runs/vcp_top_route.rst``). These views are interim: the
+make targets write the tile's views only from its placed or its final database. Their clock pin gives 264.7 to
+336.9 ps of insertion at SS, 159.9 to 207.6 ps at FF.
+
+Result
+~~~~~~
+
+.. code-block:: text
+
+   cts: tile insertion at SS 264.7 to 336.9 ps, balanced to 300.8 ps
+   cts: registers branch, 13 delay stages, -12.1 ps from its target
+   cts: gates branch, 6 delay stages, -1.2 ps from its target
+   cts: srams branch, 7 delay stages, 5.9 ps from its target
+   core_clk arrival at SS (ps)           pins      min    mean     max    skew
+   top registers                       4924    461.3   555.7   650.3   189.0
+   top registers, free clock            373    545.2   570.1   641.8    96.6
+   top registers, gated clock          4551    461.3   554.5   650.3   189.0
+   tile clock pins                        8    232.4   253.4   275.7    43.4
+   tile registers (pin + insertion)       8    497.1   554.2   612.6   115.6
+   SRAM clock pins                       36    467.2   495.7   517.2    50.0
+   ss setup WNS -56.4 ps, TNS -56.4 ps, hold WNS 6.6 ps
+   ff setup WNS 105.4 ps, TNS 0.0 ps, hold WNS 3.0 ps
+
+Hold repair at FF took 2,293 buffers for 743 endpoints (worst -154.9 ps before), against 5,804 buffers that stopped
+at the resizer's limit on the copied views, so the views were the fault then. The scan shift mode had -134.9 ps of
+hold before its own repair and -3.15 ps after it. The one setup miss at SS is ``scan_out[0]`` in the functional
+mode: tile 0's scan output runs from the west column to the port at the south centre through one buffer, with a
+slew of 709 ps at the port. It is a test pin that the functional mode holds by case analysis only at its enable, and
+it needs a repeater on that wire rather than a different budget.
+
+The mean arrivals of the top's registers and of the tile's registers agree (555.7 and 554.2 ps), but the spread of
+the gated top registers (189 ps) is over the 100 ps skew limit, and their latest arrival (650 ps) is over the 600 ps
+insertion limit. The tile's trunk gives 232 to 276 ps to its pins, so its own spread of 72 ps adds to 43 ps across
+the pins. The skew and insertion across the hierarchy are therefore open, and the top's gated branches, whose
+gates sit up to 140 ps before their registers, must be balanced tighter before routing.
