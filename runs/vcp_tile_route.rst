@@ -278,8 +278,17 @@ Detailed route
      - 3,078
      - 48 min
    * - 2
-     - running
-     -
+     - 2,488
+     - 46 min
+   * - 3
+     - 431
+     - 38 min
+   * - 4
+     - 120
+     - 21 min
+   * - 5
+     - 50
+     - 13 min
 
 .. code-block:: text
 
