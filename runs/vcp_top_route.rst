@@ -461,3 +461,40 @@ check, the early sign-off and the clock tree up to its hold repair. Synthesis di
 come from the same netlist as the kept placement. Which of the two changes cleared the overflow, the clock tree
 with the tile's own views, detailed routing and the 50-iteration figure of the kept placement were not obtained.
 Every figure rests on the tile's placed views and on the SRAMs' typical-only view, so all are estimates.
+
+Global route on the clock tree
+------------------------------
+
+``make top-grt TOP_TILE_VIEWS=build/vcp_tile/views_grt`` routed the clock-tree database of the tile's interim views
+(``runs/vcp_top_cts.rst``) with the stage's own settings. The route ended without overflow, since the stage stops
+on overflow and went on to its timing repair. The stage then stopped at its setup limit.
+
+.. code-block:: text
+
+   Before repair:
+   ss setup WNS -206.0 ps, TNS -8137.8 ps, hold WNS -134.8 ps
+   ff setup WNS 102.6 ps, TNS 0.0 ps, hold WNS -152.9 ps
+   setup violating endpoints 129
+   hold violating endpoints 1471
+   After repair:
+   ss setup WNS -114.8 ps, TNS -2033.2 ps, hold WNS 15.3 ps
+   ff setup WNS 102.6 ps, TNS 0.0 ps, hold WNS -39.7 ps
+   setup violating endpoints 53
+   hold violating endpoints 17
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Error: global_route.tcl, 66 global route: setup slack -114.79 ps, more than 20 ps short
+
+The worst path runs from tile 1's ``out_valid`` pin straight into the logic of FIFO 1's full flag: the tile gives
+the pin 579 ps after its clock pin, a ``BUFx3`` drives 49 fF of wire along the spine, and a ``NAND2x1`` behind it
+takes 337 ps at a 215 ps slew, so the path needs 803 ps after the pin against the 540 ps that the tile's port
+budget leaves. The architecture registers every tile-facing signal beside the tile's pins, and this path uses the
+pin before its capture register. The next worst is ``u_crossbar.destination[0].credit[1]`` into the enable of
+``destination[1].u_data_gate`` at -100.7 ps, a clock gate clocked about 140 ps before the registers that drive its
+enable, as after the first tree. The hold misses left are on the FIFO head registers behind the SRAMs' read ports
+(``source_data``), whose clock pins are scheduled early.
+
+Both setup paths need a change before the top's detailed route: the full flag must take the captured
+``out_valid`` (an RTL change after freeze, with this report as its reason), and the data gates of the destinations
+must be clocked nearer their registers or their enables computed a cycle earlier. Detailed routing of the top did
+not run.
