@@ -289,6 +289,12 @@ Detailed route
    * - 5
      - 50
      - 13 min
+   * - 6 to 12
+     - 33, 25, 24, 24, 15, 11, 11
+     - 10 min falling to 2 min
+   * - 13 (stubborn tiles)
+     - still running at 20% after 10 min
+     -
 
 .. code-block:: text
 
@@ -304,3 +310,16 @@ Detailed route
 The first pass ended 21% below the first attempt's, and the second cut the markers by four fifths, which the two
 earlier attempts never reached because they were stopped in their first pass. The passes are slow: the machine ran
 other jobs beside the router, and every pass still visits most of the die while the markers are spread over it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11.
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        4      3      1
+   eolKeepOut           3      0      0
+   Total wire length = 222987 um.
+
+The router brought the markers from 14,103 to 11 in twelve passes over about four and a half hours, and was still
+in its thirteenth when the work stopped. The stage writes its database only at its end, so a stopped run leaves
+nothing to continue from: ``flow/tile/detail_route.tcl`` now writes the routed database before it checks for
+markers. Fill, ECO, the stream to GDS, the hand-off views and the tile's sign-off run did not run.

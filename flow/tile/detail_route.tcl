@@ -11,7 +11,10 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# Stop on a violation left by the router
+# Keep the routed database, then stop on a violation left by the router
+# The database is written first, so that a run which ends with markers can be
+# judged and mended without routing again.
+write_db $out/5_route.odb
 set count 0
 if {[file exists $out/5_2_route_drc.rpt]} {
   set handle [open $out/5_2_route_drc.rpt]
@@ -22,5 +25,3 @@ puts "detail_route: $count violations"
 if {$count > 0} {
   error "detailed route left $count violations, see $out/5_2_route_drc.rpt"
 }
-
-write_db $out/5_route.odb
