@@ -22,5 +22,5 @@ vcp_top_probe_heads_50,2026-12-20,9c7c874,vcp_top,global_route,,,,,,,77,,kept pl
 vcp_top_probe_centre,2026-12-20,9c7c874,vcp_top,global_route,-0.0896,-1.2188,-0.0119,205,,,75,,inner columns' FIFO pairs at the outer column ends and spine 191 rows (die 554.31 x 183.87); 5 congestion iterations; overflow at the FIFO 3 pair; placement WNS +48.7 ps
 vcp_top_probe_centre_50,2026-12-20,9c7c874,vcp_top,global_route,-0.0969,-1.5858,-0.0119,0,,,75,,same placement with the stage's 50 congestion iterations and ideal clocks; overflow 0 after 18 extra iterations (17 min); before repair
 vcp_top_cts_interim,2026-12-20,9c7c874,vcp_top,cts,0.0095,,-0.1625,,,,75,,same placement; make top-cts refuses the tile views (2967.5 ps insertion); with the copied tile insertion the hold repair at FF stopped on RSZ-0060 after 6188 buffers (2037 endpoints; -245.6 ps at start)
-vcp_top_cts_grt_views,2026-12-20,04a43d0,vcp_top,cts,-0.0564,-0.0564,0.0030,,,77087,76,,tile views written by hand from the tile's global-route database; top registers 461-650 ps at SS (skew 189 ps); 2293 hold buffers; only setup miss scan_out[0] in func
+vcp_top_cts_grt_views,2026-12-20,04a43d0,vcp_top,cts,-0.0564,-0.0564,0.0030,,,77087,76,,tile views written outside the make targets from the tile's global-route database; top registers 461-650 ps at SS (skew 189 ps); 2293 hold buffers; only setup miss scan_out[0] in func
 vcp_top_grt_grt_views,2026-12-20,04a43d0,vcp_top,global_route,-0.1148,-2.0332,-0.0397,0,,77530,76,,tile views from the tile's global-route database; stopped at the stage's 20 ps setup limit; worst tile 1 out_valid into FIFO 1's full flag; 17 hold endpoints left at FF

@@ -103,8 +103,8 @@ Tree on the tile's global-route views
 Views used
 ~~~~~~~~~~
 
-The tile's detailed route had not finished, so its timing views were written by hand from its global-route
-database (``build/vcp_tile/5_1_grt.odb``, clock tree and repairs included, placement parasitics), one corner a
+The tile's detailed route had not finished, so its timing views were written, outside the make targets, by a
+copy of ``flow/tile/views.tcl`` that reads the tile's global-route database (``build/vcp_tile/5_1_grt.odb``, clock tree and repairs included, placement parasitics), one corner a
 session, into ``build/vcp_tile/views_grt``, and the top ran ``make top-cts TOP_TILE_VIEWS=build/vcp_tile/views_grt``
 from synthesis on the frozen RTL and the new spine (``runs/vcp_top_route.rst``). These views are interim: the
 make targets write the tile's views only from its placed or its final database. Their clock pin gives 264.7 to
