@@ -60,7 +60,7 @@ TILE_GRT_ADJUSTMENT := M2 0.6 M3 0.4 M4 0.15 M5 0.1
 TILE_GRT_SETUP_LIMIT := 20
 # Detailed routing keeps 8 threads on every run, so that its result repeats.
 TILE_ROUTE_THREADS := 8
-TILE_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+TILE_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
