@@ -24,3 +24,4 @@ vcp_top_probe_centre_50,2026-12-20,9c7c874,vcp_top,global_route,-0.0969,-1.5858,
 vcp_top_cts_interim,2026-12-20,9c7c874,vcp_top,cts,0.0095,,-0.1625,,,,75,,same placement; make top-cts refuses the tile views (2967.5 ps insertion); with the copied tile insertion the hold repair at FF stopped on RSZ-0060 after 6188 buffers (2037 endpoints; -245.6 ps at start)
 vcp_top_cts_grt_views,2026-12-20,04a43d0,vcp_top,cts,-0.0564,-0.0564,0.0030,,,77087,76,,tile views written outside the make targets from the tile's global-route database; top registers 461-650 ps at SS (skew 189 ps); 2293 hold buffers; only setup miss scan_out[0] in func
 vcp_top_grt_grt_views,2026-12-20,04a43d0,vcp_top,global_route,-0.1148,-2.0332,-0.0397,0,,77530,76,,tile views from the tile's global-route database; stopped at the stage's 20 ps setup limit; worst tile 1 out_valid into FIFO 1's full flag; 17 hold endpoints left at FF
+vcp_tile_route,2026-12-20,bd1b5ce,vcp_tile,detail_route,-0.01688,-0.07297,-0.02428,0,0,,,,sixteen passes in 5 h on 8 threads; 14103 markers after the first; timing on extracted parasitics before the ECO; 22 slew or capacitance misses

@@ -323,3 +323,37 @@ The router brought the markers from 14,103 to 11 in twelve passes over about fou
 in its thirteenth when the work stopped. The stage writes its database only at its end, so a stopped run leaves
 nothing to continue from: ``flow/tile/detail_route.tcl`` now writes the routed database before it checks for
 markers. Fill, ECO, the stream to GDS, the hand-off views and the tile's sign-off run did not run.
+
+End of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reached no markers in its sixteenth pass, after five hours on 8 threads (28.5 hours of CPU):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 28:29:35, elapsed time = 05:00:11, memory = 11970.05 (MB), peak = 14624.01 (MB)
+   detail_route: 0 violations
+
+The stage's script had been edited during the run to write its database before the marker check, and the running
+session read the edited file from the changed offset: it wrote ``5_route.odb`` at the new ``write_db`` line and then
+stopped on a line that no longer matched (``can not find channel named "file4"``), so make recorded a failure. The
+database is the router's complete result, and the stage's stamp was committed by hand from the edited script, whose
+change does not touch the routing. The fill stage then stopped with ``DPL-0050 No fillers found for LVTN``, because
+it named only RVT fillers; it now names the fillers of all three threshold voltages.
+
+On extracted parasitics (the ECO stage, before its repairs) the routed tile has:
+
+.. code-block:: text
+
+   worst slack max -16.88
+   worst slack min -24.28
+   tns max -72.97
+   eco: setup -16.875 ps, hold -24.282 ps, 22 slew or capacitance violations
+
+The slew misses (up to 353 ps against 320 ps) sit on nets of the register file's read path and on the intake gate's
+input buffer. The ECO stage repairs them on the routed database and routes the touched nets again. Whether it ended
+before the work stopped, and the GDS, hand-off views and the tile's sign-off run, are not recorded here.
