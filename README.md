@@ -27,7 +27,8 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
 | Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
 | Top setup and hold at global route, on its clock tree | no negative slack | setup -114.8 ps at SS, hold -39.7 ps at FF (interim tile views) | `runs/vcp_top_route.rst` | `04a43d0` |
-| Tile detailed route | no marker | 11 markers after 12 passes, still routing | `runs/vcp_tile_route.rst` | `bd1b5ce` |
+| Tile detailed route | no marker | 0 markers after 16 passes (5 h on 8 threads) | `runs/vcp_tile_route.rst` | `bd1b5ce` |
+| Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `bd1b5ce` |
 | Setup at SS, hold at SS and FF, routed | no negative slack | not yet run | | |
 | core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps | `runs/vcp_tile_cts.rst` | `1b5d9c8` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | not yet measured on a routed design | | |
@@ -56,8 +57,8 @@ the plan (S1 to S6 in the design review, S6 with its timing check still to run),
 both levels, and the mutant check passes), constraints for both modes at both levels, the flow through placement
 at both levels, and a top global route without overflow on ideal clocks.
 
-Open: the end of the tile's detailed route (11 markers left after 12 passes), its fill, ECO, GDS and hand-off
-views; the top's clock tree on the tile's routed views, the two setup paths that stop its global route (a tile's
+Open: the tile's ECO on its routed database (0 router markers; setup -16.9 ps and hold -24.3 ps on extracted
+parasitics before it), its GDS and hand-off views; the top's clock tree on the tile's routed views, the two setup paths that stop its global route (a tile's
 `out_valid` used before its capture register, and a destination's data gate clocked early), its detailed route and
 GDS; and the full `signoff run` at both levels. The project's own scripts for flat timing, skew and insertion, SLVT share and idle power fail on bad
 inputs in CI but have only run on placement data, so their rows in `signoff/pending` are placement estimates. The
