@@ -355,5 +355,10 @@ On extracted parasitics (the ECO stage, before its repairs) the routed tile has:
    eco: setup -16.875 ps, hold -24.282 ps, 22 slew or capacitance violations
 
 The slew misses (up to 353 ps against 320 ps) sit on nets of the register file's read path and on the intake gate's
-input buffer. The ECO stage repairs them on the routed database and routes the touched nets again. Whether it ended
-before the work stopped, and the GDS, hand-off views and the tile's sign-off run, are not recorded here.
+input buffer. The ECO stage repaired them and the timing on the routed database, marked 402 nets to route again, and
+its detailed route then reported 512,008 markers at 50% and 835,653 at 60% of its first pass, against none before.
+So the incremental route did not start from the routed wires: the stage's script reads the database after
+extraction, which its own comment says drops the router's patches, and unroutes the touched nets on top of that.
+The run was stopped. The ECO must start from the fill stage's database as written (``6_fill.odb``), not from one
+loaded beside extraction, and route only the touched nets. No tile GDS, hand-off view or tile sign-off run exists
+yet.
