@@ -91,9 +91,11 @@ register behind the closed gate would never see the release.
 
 The FIFO holds 66 words: 64 in the macros, one on the macro's read port and one in the head register. The capture
 register takes a valid word in a cycle in which its tile is not stalled, because the tile then moves on at the next
-edge. The full flag must absorb every word that can still arrive after it is set. The flag sets at edge ``n``, the
-stall register at edge ``n+1``, so the capture register can take one more word, at edge ``n+1``, and none after.
-The full flag therefore rises at 65 words.
+edge. The word count takes a word when it leaves the capture register, so that the tile's ``out_valid`` pin drives
+only the capture register and its clock gate, and not the count and flag logic behind them. The full flag must
+absorb every word that can still arrive after it is set. A word captured at edge ``n-1`` is counted at edge ``n``,
+where the flag sets; the stall register follows at edge ``n+1``, so the capture register can take two more words,
+at edges ``n`` and ``n+1``, and none after. The full flag therefore rises at 64 counted words.
 
 The nine sources of the crossbar are the eight FIFO heads and the sample stream. Each source drives a 128-bit bus
 along the spine, and each of the nine destinations (the eight tile inputs and the result stream) has its own 9:1

@@ -58,8 +58,9 @@ export TILE_SCAN_ORDER_WEIGHT TILE_CLOCK_DERATE TILE_SCAN_ORDER_ALLOWANCE
 # M3 to pin access and climb to M4 and M5. Only the global router reads these.
 TILE_GRT_ADJUSTMENT := M2 0.6 M3 0.4 M4 0.15 M5 0.1
 TILE_GRT_SETUP_LIMIT := 20
-# Detailed routing keeps 8 threads on every run, so that its result repeats.
-TILE_ROUTE_THREADS := 8
+# Detailed routing keeps 12 threads on every run, so that its result repeats
+# (8 threads took 5 hours on a shared machine).
+TILE_ROUTE_THREADS := 12
 TILE_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -69,7 +70,7 @@ export TILE_GRT_ADJUSTMENT TILE_GRT_SETUP_LIMIT TILE_ROUTE_THREADS TILE_FILL_CEL
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) LANES=$(TILE_LANES) TMPDIR=/tmp CLOCK_GATE_LIBERTY=$(TILE_BUILD)/liberty
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-picture tile-check tile-check-test tile-early tile-faults
-.PHONY: tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco tile-gds tile-final tile-handoff tile-route-picture
+.PHONY: tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco tile-gds tile-final tile-handoff tile-route-picture
 
 # Synthesis
 TILE_SYNTH_STAMP = $(TILE_BUILD)/1_synth.stamp --setting LANES=$(TILE_LANES) \
@@ -206,17 +207,25 @@ tile-fill: tile-route
 	$(STAMP) commit $(TILE_BUILD)/6_fill.stamp
 
 # Last repairs on the routed database, which pass it on unchanged when nothing fails
+# Parasitics are extracted in sessions of their own, before and after the repairs.
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def \
   $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) flow/common/platform.mk \
-  flow/common/corners.tcl flow/common/checks.tcl flow/tile/eco.tcl
+  flow/common/corners.tcl flow/common/checks.tcl flow/tile/eco.tcl flow/tile/eco_extract.tcl \
+  flow/tile/eco_report.tcl flow/tile/eco_check.tcl
 
 tile-eco: tile-fill
 	@if $(STAMP) check $(TILE_ECO_STAMP); then exit 0; fi; set -e; \
+	echo "eco: parasitics of the routed database"; \
+	$(TILE_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/tile/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
 	echo "eco: timing, hold, slew and capacitance on extracted parasitics"; \
 	$(TILE_ENV) $(call openroad_tcl,flow/tile/eco.tcl,$(TILE_BUILD)/7_eco.log); \
 	grep '^eco:' $(TILE_BUILD)/7_eco.log; \
-	cat $(TILE_BUILD)/eco.rpt; \
+	echo "eco: parasitics and timing of the result"; \
+	$(TILE_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/tile/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
+	$(TILE_ENV) $(call openroad_tcl,flow/tile/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
+	cat $(TILE_BUILD)/eco.rpt $(TILE_BUILD)/eco_after.rpt; \
+	grep '^eco_check:' $(TILE_BUILD)/7_3_check.log; \
 	$(STAMP) commit $(TILE_BUILD)/7_eco.stamp
 
 # GDS streamed from the final DEF, cells kept as instances
@@ -267,6 +276,23 @@ tile-views: tile-place
 	done; \
 	ls $(TILE_BUILD)/views; \
 	$(STAMP) commit $(TILE_BUILD)/4_views.stamp
+
+# Interim views from the global-route database, clock tree and repairs included,
+# for top runs ahead of the routed tile; the hand-off views replace them.
+TILE_VIEWS_GRT_STAMP = $(TILE_BUILD)/5_views_grt.stamp \
+  --output $(TILE_BUILD)/views_grt/vcp_tile.lef --output $(TILE_BUILD)/views_grt/vcp_tile_ss.lib \
+  --output $(TILE_BUILD)/views_grt/vcp_tile_tt.lib --output $(TILE_BUILD)/views_grt/vcp_tile_ff.lib \
+  $(TILE_BUILD)/5_1_grt.odb $(TILE_SDC) flow/common/platform.mk flow/common/liberty.tcl flow/tile/views.tcl
+
+tile-views-grt: tile-grt
+	@if $(STAMP) check $(TILE_VIEWS_GRT_STAMP); then exit 0; fi; set -e; \
+	for corner in SS TT FF; do \
+	  echo "views from global route: $$corner"; \
+	  $(TILE_ENV) CORNER=$$corner VIEWS_DB=5_1_grt VIEWS_DIR=views_grt \
+	    $(call openroad_tcl,flow/tile/views.tcl,$(TILE_BUILD)/5_views_grt_$$corner.log); \
+	done; \
+	ls $(TILE_BUILD)/views_grt; \
+	$(STAMP) commit $(TILE_BUILD)/5_views_grt.stamp
 
 # Layout picture of the placement
 tile-picture: tile-place

@@ -9,25 +9,23 @@ source $::env(SET_RC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-$::env(TILE_TOP_LAYER) -clock M4-$::env(TILE_TOP_LAYER)
 
-# Parasitics extracted from the routed wires, one rule set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_before.spef
+# Parasitics extracted from the routed wires in a session of their own
+# (flow/tile/eco_extract.tcl), one rule set for both corners
+# A fresh global route comes first: the resizer's moves report each changed
+# net to the global router (without one, a pin swap crashed the session), and
+# the guides kept in the database did not match the routed nets (RSZ-0074).
+# Nets that the repairs change are estimated on their new global routes.
+foreach {layer adjustment} $::env(TILE_GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/eco_before.spef
+  read_spef -corner $corner $out/6_fill.spef
 }
 
 # What is left to fix
-proc eco_report {label} {
-  with_output_to_variable text {
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }
-  puts "$label:\n$text"
-  return $text
-}
+source flow/tile/eco_report.tcl
 set before [eco_report "Before the ECO"]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -36,10 +34,7 @@ puts "eco: setup $setup ps, hold $hold ps, $electrical slew or capacitance viola
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Pass the routed database on unchanged
-  # Extraction has dropped the router's patches from the loaded database, so
-  # the files of the fill stage are copied rather than written again.
   puts "eco: nothing to fix"
-  set after $before
   file copy -force $out/6_fill.odb $out/final.odb
   file copy -force $out/6_fill.def $out/final.def
   write_verilog $out/final.v
@@ -47,9 +42,17 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # Keep every cell in place and remember where it stood
   remove_fillers
   set block [ord::get_db_block]
+  # Each cell's place, master and the net on each pin, so that a pin swap counts too
+  proc signature {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" ? "-" : [$net getName]}
+    }]
+    return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+  }
   set placed [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [signature $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -67,11 +70,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
 
-  # Unroute the nets of every new, moved or resized cell
+  # Unroute the nets of every new, moved, resized or rewired cell
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [signature $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -89,27 +92,74 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
   global_route -end_incremental
+
+  # Route the touched nets among the routed wires
+  # A pin whose access the router cannot find again (DRT-1231 and its kin) sits
+  # on a net that the repairs did not touch: its wires go too, and the router
+  # runs again, at most three times.
   set_thread_count $::env(TILE_ROUTE_THREADS)
-  detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set attempt 0
+  while {1} {
+    incr attempt
+    if {![catch {detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    if {$attempt >= 3 || ![regexp {DRT-(1231|0073|0074|2000)} $message]} {
+      error "eco: detailed route failed: $message"
+    }
+    set freed 0
+    foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+      set parts [split $word /]
+      if {[llength $parts] < 2} {
+        continue
+      }
+      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [lindex $parts end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+      puts "eco: route [$net getName] again"
+    }
+    if {$freed == 0} {
+      error "eco: detailed route failed and named no routed pin: $message"
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+
+  # Keep the database, then stop on a marker that the router left
+  set count 0
+  if {[file exists $out/eco_route_drc.rpt]} {
+    set handle [open $out/eco_route_drc.rpt]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "eco: detailed route left $count violations"
   filler_placement $::env(TILE_FILL_CELLS)
+  check_placement -verbose
   global_connect
   source flow/common/checks.tcl
   check_supplies
   write_db $out/final.odb
   write_def $out/final.def
   write_verilog $out/final.v
-
-  # Timing again on new parasitics
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/eco_after.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/eco_after.spef
+  if {$count > 0} {
+    error "eco: detailed route left $count violations, see $out/eco_route_drc.rpt"
   }
-  set after [eco_report "After the ECO"]
 }
 
 set handle [open $out/eco.rpt w]
-puts $handle "Before the ECO:\n$before\nAfter the ECO:\n$after"
+puts $handle "Before the ECO:\n$before"
 close $handle
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/eco_worst.rpt
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/eco_hold.rpt

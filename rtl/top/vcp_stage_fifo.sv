@@ -20,10 +20,12 @@ module vcp_stage_fifo (
 );
 
   // The FIFO holds 66 words: 64 in the macros, one on the macro read port and one in the head register.
-  // The full flag reaches the tile through the stall register one edge after it sets, and the capture
-  // register can still take one word in that cycle. Full is therefore set at 65 words.
+  // The count takes a word when it leaves the capture register, so that the tile's out_valid pin feeds
+  // only the capture register and its gate. A word taken at edge n-1 is counted at edge n, where the
+  // full flag sets; the stall register follows at edge n+1, so the capture register can still take
+  // words at edges n and n+1. Full is therefore set at 64 counted words.
   localparam logic [6:0] CAPACITY = 7'd66;
-  localparam logic [6:0] FULL_LEVEL = CAPACITY - 7'd1;
+  localparam logic [6:0] FULL_LEVEL = CAPACITY - 7'd2;
 
   logic         capture_take;
   logic         capture_valid;
@@ -147,9 +149,9 @@ module vcp_stage_fifo (
   // Count words and flag full
   always_comb begin
     occupancy_next = occupancy;
-    if (capture_take && !pop)
+    if (capture_valid && !pop)
       occupancy_next = occupancy + 7'd1;
-    if (pop && !capture_take)
+    if (pop && !capture_valid)
       occupancy_next = occupancy - 7'd1;
   end
 
@@ -171,11 +173,11 @@ module vcp_stage_fifo (
 
   // Check for overflow
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    occupancy <= CAPACITY);
+    occupancy + 7'(capture_valid) <= CAPACITY);
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !(memory_write && (write_pointer - read_pointer) == 7'd64));
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    occupancy == 7'(capture_valid) + 7'(read_valid) + 7'(head_valid) + (write_pointer - read_pointer));
+    occupancy == 7'(read_valid) + 7'(head_valid) + (write_pointer - read_pointer));
 
   // Pop only a waiting word
   assert property (@(posedge core_clk) disable iff (!core_rst_n)

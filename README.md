@@ -52,6 +52,14 @@ test. At freeze the tile is 130.68 x 65.34 um (core 129.60 x 63.72 um), with 32,
 area at floorplan, after the scan swap. The top is 554.31 x 183.87 um (the core is the whole die), with 22,885 cells and 3,579 um2 of cell area at
 floorplan beside 72,616 um2 of tiles and SRAM macros.
 
+RTL changes after freeze, each with its reason:
+
+- The stage FIFOs count a word when it leaves the capture register rather than when the tile's `out_valid` pin
+  offers it, and the full flag rises at 64 counted words (the specification, Stage FIFOs). Reason: the top's global
+  route on interim tile views had its worst setup path from tile 1's `out_valid` pin through FIFO 1's count and
+  flag logic, 803 ps after the pin against the port's 540 ps budget (runs/vcp_top_route.rst). The bench, the
+  mutant check and coverage of the top pass on the change.
+
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S6 in the design review, S6 with its timing check still to run), the testbench (every run passes at
 both levels, and the mutant check passes), constraints for both modes at both levels, the flow through placement
