@@ -208,22 +208,27 @@ tile-fill: tile-route
 
 # Last repairs on the routed database, which pass it on unchanged when nothing fails
 # Parasitics are extracted in sessions of their own, before and after the repairs.
+TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
+  ECO_SIGNAL_LAYERS=M2-$(TILE_TOP_LAYER) ECO_CLOCK_LAYERS=M4-$(TILE_TOP_LAYER) \
+  ECO_GRT_ADJUSTMENT="$(TILE_GRT_ADJUSTMENT)" ECO_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+  ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS=""
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
+  --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS)" \
   --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def \
   $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) flow/common/platform.mk \
-  flow/common/corners.tcl flow/common/checks.tcl flow/tile/eco.tcl flow/tile/eco_extract.tcl \
-  flow/tile/eco_report.tcl flow/tile/eco_check.tcl
+  flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_extract.tcl \
+  flow/common/eco_report.tcl flow/common/eco_check.tcl
 
 tile-eco: tile-fill
 	@if $(STAMP) check $(TILE_ECO_STAMP); then exit 0; fi; set -e; \
 	echo "eco: parasitics of the routed database"; \
-	$(TILE_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/tile/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
+	$(TILE_ECO_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
 	echo "eco: timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TILE_ENV) $(call openroad_tcl,flow/tile/eco.tcl,$(TILE_BUILD)/7_eco.log); \
+	$(TILE_ECO_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_eco.log); \
 	grep '^eco:' $(TILE_BUILD)/7_eco.log; \
 	echo "eco: parasitics and timing of the result"; \
-	$(TILE_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/tile/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
-	$(TILE_ENV) $(call openroad_tcl,flow/tile/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
+	$(TILE_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
+	$(TILE_ECO_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
 	cat $(TILE_BUILD)/eco.rpt $(TILE_BUILD)/eco_after.rpt; \
 	grep '^eco_check:' $(TILE_BUILD)/7_3_check.log; \
 	$(STAMP) commit $(TILE_BUILD)/7_eco.stamp

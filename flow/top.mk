@@ -104,6 +104,11 @@ TOP_CTS_GATE := ICGx3_ASAP7_75t_L
 TOP_CTS_SRAM_BUFFER := BUFx6f_ASAP7_75t_L
 TOP_CTS_SRAM_LEAD := 50
 TOP_CTS_INSERTION_LIMIT := 600
+# Trim buffers lift early tile pins, gates and leaf nets; branch chains aim their latest 5% at the
+# registers' target and this allowance, about half the tile's own spread.
+TOP_CTS_TRIM_BUFFER := BUFx2_ASAP7_75t_L
+TOP_CTS_LATE_ALLOWANCE := 20
+TOP_SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 5
 
@@ -114,7 +119,7 @@ TOP_GRT_ADJUSTMENT := 0.2
 TOP_GRT_UPPER_ADJUSTMENT := 0.1
 TOP_GRT_SETUP_LIMIT := 20
 TOP_ROUTE_THREADS := 8
-TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_GDS_ALLOW_EMPTY := fakeregfile_*
 TOP_TILE_GDS ?= $(BUILD)/vcp_tile/final.gds
 TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -130,7 +135,8 @@ TOP_LATE_ENV = $(TOP_ENV) LIBS_SS="$(call mended,$(LIBS_SS))" LIBS_FF="$(call me
 	TOP_CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" \
 	TOP_CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) TOP_CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
 	TOP_CTS_GATE=$(TOP_CTS_GATE) TOP_CTS_SRAM_BUFFER=$(TOP_CTS_SRAM_BUFFER) TOP_CTS_SRAM_LEAD=$(TOP_CTS_SRAM_LEAD) \
-	TOP_CTS_INSERTION_LIMIT=$(TOP_CTS_INSERTION_LIMIT) \
+	TOP_CTS_INSERTION_LIMIT=$(TOP_CTS_INSERTION_LIMIT) TOP_CTS_TRIM_BUFFER=$(TOP_CTS_TRIM_BUFFER) \
+	TOP_CTS_LATE_ALLOWANCE=$(TOP_CTS_LATE_ALLOWANCE) TOP_SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
 	TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_UPPER_ADJUSTMENT=$(TOP_GRT_UPPER_ADJUSTMENT) \
 	TOP_GRT_SETUP_LIMIT=$(TOP_GRT_SETUP_LIMIT) \
@@ -151,6 +157,7 @@ top-liberty:
 TOP_CTS_STAMP = $(TOP_BUILD)/4_cts.stamp \
   --setting "$(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER)" \
   --setting "$(TOP_CTS_GATE) $(TOP_CTS_SRAM_BUFFER) $(TOP_CTS_SRAM_LEAD) $(TOP_CTS_INSERTION_LIMIT)" \
+  --setting "$(TOP_CTS_TRIM_BUFFER) $(TOP_CTS_LATE_ALLOWANCE) $(TOP_SCAN_OUT_BUFFER)" \
   --setting "$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
   --output $(TOP_BUILD)/4_cts.odb \
   $(TOP_BUILD)/placed.odb $(TOP_LATE_INPUTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_shift.tcl
@@ -219,16 +226,30 @@ top-fill: top-route
 	$(STAMP) commit $(TOP_BUILD)/6_fill.stamp
 
 # Last repairs on the routed database, which pass it on unchanged when nothing fails
+# Parasitics are extracted in sessions of their own, before and after the repairs.
+TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
+  ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
+  ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT)" \
+  ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
+  ECO_FREE_PORTS="scan_en test_mode"
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
-  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) $(TOP_FLOW)/eco.tcl
+  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) flow/common/eco.tcl flow/common/eco_extract.tcl \
+  flow/common/eco_report.tcl flow/common/eco_check.tcl
 
 top-eco: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
+	echo "eco: parasitics of the routed database"; \
+	$(TOP_ECO_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
 	echo "eco: timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TOP_LATE_ENV) $(call openroad_tcl,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/7_eco.log); \
+	$(TOP_ECO_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_eco.log); \
 	grep '^eco:' $(TOP_BUILD)/logs/7_eco.log; \
-	cat $(TOP_BUILD)/reports/eco.rpt; \
+	echo "eco: parasitics and timing of the result"; \
+	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_2_extract.log); \
+	$(TOP_ECO_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_3_check.log); \
+	cat $(TOP_BUILD)/eco.rpt $(TOP_BUILD)/eco_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_3_check.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco.stamp
 
 # GDS streamed from the final DEF, cells kept as instances and the tile's GDS merged as its cell

@@ -1,21 +1,28 @@
-# vcp_tile ECO on the routed database
+# ECO on a level's routed database (vcp_tile or vcp_top)
+#
+# ECO_DIR holds 6_fill.odb, 6_fill.def and 6_fill.spef (flow/common/eco_extract.tcl)
+# and gets final.odb, final.def, final.v and the reports. ECO_LIBS reads the
+# level's Liberty; ECO_SDC, ECO_SIGNAL_LAYERS, ECO_CLOCK_LAYERS,
+# ECO_GRT_ADJUSTMENT (layer and value pairs), ECO_HOLD_MARGIN, ECO_THREADS and
+# ECO_FILL_CELLS are the level's settings; ECO_FREE_PORTS are inputs under
+# case analysis that repair_design sees free, as in the level's other stages.
 
-source flow/common/corners.tcl
-set out $::env(BUILD_DIR)
+source $::env(ECO_LIBS)
+set out $::env(ECO_DIR)
 read_db $out/6_fill.odb
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(SET_RC)
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-$::env(TILE_TOP_LAYER) -clock M4-$::env(TILE_TOP_LAYER)
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 
 # Parasitics extracted from the routed wires in a session of their own
-# (flow/tile/eco_extract.tcl), one rule set for both corners
+# (flow/common/eco_extract.tcl), one rule set for both corners
 # A fresh global route comes first: the resizer's moves report each changed
 # net to the global router (without one, a pin swap crashed the session), and
 # the guides kept in the database did not match the routed nets (RSZ-0074).
 # Nets that the repairs change are estimated on their new global routes.
-foreach {layer adjustment} $::env(TILE_GRT_ADJUSTMENT) {
+foreach {layer adjustment} $::env(ECO_GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50
@@ -25,7 +32,7 @@ foreach corner {ss ff} {
 }
 
 # What is left to fix
-source flow/tile/eco_report.tcl
+source flow/common/eco_report.tcl
 set before [eco_report "Before the ECO"]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -60,14 +67,27 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
   # Repairs on the extracted parasitics
   global_route -start_incremental
+  set free_ports [get_ports -quiet $::env(ECO_FREE_PORTS)]
+  if {[llength $free_ports] > 0} {
+    unset_case_analysis $free_ports
+  }
   repair_design
+  if {[llength $free_ports] > 0} {
+    set_case_analysis 0 $free_ports
+  }
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -setup_margin 0
-  detailed_placement
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  # New cells go into the gaps; where a gap is too small, the neighbours may move
+  # too, and their nets are routed again like the new cells' ones.
+  set locked_placement [expr {![catch {detailed_placement} message]}]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  if {!$locked_placement} {
+    puts "eco: detailed placement around locked cells failed ($message), placing with neighbours free"
+    detailed_placement
   }
 
   # Unroute the nets of every new, moved, resized or rewired cell
@@ -97,7 +117,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # A pin whose access the router cannot find again (DRT-1231 and its kin) sits
   # on a net that the repairs did not touch: its wires go too, and the router
   # runs again, at most three times.
-  set_thread_count $::env(TILE_ROUTE_THREADS)
+  set_thread_count $::env(ECO_THREADS)
   set attempt 0
   while {1} {
     incr attempt
@@ -145,7 +165,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     close $handle
   }
   puts "eco: detailed route left $count violations"
-  filler_placement $::env(TILE_FILL_CELLS)
+  filler_placement $::env(ECO_FILL_CELLS)
   check_placement -verbose
   global_connect
   source flow/common/checks.tcl

@@ -1,14 +1,14 @@
-# vcp_tile timing of the ECO's result on its own extracted parasitics
+# Timing of the ECO's result on its own extracted parasitics
 
-source flow/common/corners.tcl
-set out $::env(BUILD_DIR)
+source $::env(ECO_LIBS)
+set out $::env(ECO_DIR)
 read_db $out/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(ECO_SDC)
 foreach corner {ss ff} {
   read_spef -corner $corner $out/final.spef
 }
-source flow/tile/eco_report.tcl
+source flow/common/eco_report.tcl
 set after [eco_report "After the ECO"]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

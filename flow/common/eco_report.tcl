@@ -1,4 +1,4 @@
-# vcp_tile timing figures of a routed database on its extracted parasitics
+# Timing figures of a routed database on its extracted parasitics
 
 proc eco_report {label} {
   with_output_to_variable text {
