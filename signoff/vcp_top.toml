@@ -42,6 +42,24 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "an outside pin, synchronized by vcp_reset_sync in the ring domain"
 
+# Configuration crossing: the request and answer toggles and the four-phase reset handshake in each
+# direction, each into a vcp_sync2 (the specification, Configuration ring and loader, and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_toggle", "u_config.answer_toggle", "u_config.core_reset_flag", "u_config.core_reset_ack", "u_config.ring_reset_flag", "u_config.ring_reset_ack"]
+reason = "toggle handshake and reset handshake flags between ring_clk and core_clk, each through two flops"
+
+# Held request and answer words, taken only once the toggle that follows them has been synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.request_write", "u_config.request_address", "u_config.request_data"]
+reason = "held by the ring node from before request_toggle changes until the answer returns; the loader takes them when the synchronized toggle differs from request_seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.answer_error", "u_config.answer_data"]
+reason = "held by the loader from before answer_toggle changes until the next request; the ring node takes them when the synchronized toggle equals request_toggle"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
