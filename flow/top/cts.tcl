@@ -191,6 +191,12 @@ proc arrivals {pins} {
     return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
+# Arrival at SS below which a share of the pins lie
+proc late_arrival {pins share} {
+    set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    return [lindex $values [expr {min([llength $values] - 1, int($share * [llength $values]))}]]
+}
+
 # Register and macro clock pins below a clock net, through buffers and clock gates
 proc tree_sinks {net} {
     set sinks {}
@@ -219,6 +225,70 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set tile_pins [get_pins u_tile_*/core_clk]
+
+# Trim buffers: delay a clock pin by a few buffers in series ahead of it
+# The tree builder balances each net's sinks but not one gated or leaf net against another, nor the
+# tile pins against each other once the trunk's buffers are legalised. Each pin that arrives early gets
+# buffers until it is within half a buffer of its target. The step is measured after each round.
+set trim_master $::env(TOP_CTS_TRIM_BUFFER)
+set trim_count 0
+proc trim_pin {pin stages} {
+    global trim_master trim_count
+    # Beside the pin itself: a tile's origin is far from its clock pin
+    set name [get_full_name $pin]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set box [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    for {set i 0} {$i < $stages} {incr i} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -buffer_cell $trim_master -net $net -load_pins [list $pin] -location [list \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim_$trim_count \
+            -net_name clock_trim_$trim_count
+        incr trim_count
+    }
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]] setSigType CLOCK
+}
+
+# Trim a set of groups: each group is a pin to delay and the sinks whose arrival it moves.
+# The late measure of a group (its mean or its latest sink) is brought to the target.
+proc trim_groups {label groups target measure} {
+    set step 15.0
+    for {set round 0} {$round < 3} {incr round} {
+        set moves {}
+        dict for {pin sinks} $groups {
+            set value [expr {$measure eq "max" ? [lindex [arrivals $sinks] 2] : [lindex [arrivals $sinks] 1]}]
+            set stages [expr {int(round(($target - $value) / $step))}]
+            if {$stages > 0} {
+                dict set moves $pin [list $stages $value]
+            }
+        }
+        if {[dict size $moves] == 0} break
+        set total 0
+        dict for {pin move} $moves {
+            trim_pin [get_pins $pin] [lindex $move 0]
+            incr total [lindex $move 0]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set gained 0.0
+        dict for {pin move} $moves {
+            set sinks [dict get $groups $pin]
+            set value [expr {$measure eq "max" ? [lindex [arrivals $sinks] 2] : [lindex [arrivals $sinks] 1]}]
+            set gained [expr {$gained + $value - [lindex $move 1]}]
+        }
+        set step [expr {max(5.0, $gained / $total)}]
+        puts [format "cts: trim %s round %d, %d pins, %d buffers, %.1f ps a buffer" $label $round \
+            [dict size $moves] $total $step]
+    }
+}
+
+# The tile pins to the latest of them
+set tile_groups {}
+foreach pin $tile_pins {
+    dict set tile_groups [get_full_name $pin] [list $pin]
+}
+trim_groups "tile pins" $tile_groups [expr {[lindex [arrivals $tile_pins] 2] - 4}] mean
 set tile_arrival [lindex [arrivals $tile_pins] 1]
 set sinks {}
 foreach branch {registers gates srams} {
@@ -236,13 +306,15 @@ foreach branch {registers gates srams} {
     if {$branch eq "srams"} {
         set target [expr {$target - $::env(TOP_CTS_SRAM_LEAD)}]
     }
-    set miss [expr {$target - [lindex [arrivals $pins] 1]}]
+    # The chain brings the branch's late end to the target and an allowance; trims lift the rest.
+    set target [expr {$target + $::env(TOP_CTS_LATE_ALLOWANCE)}]
+    set miss [expr {$target - [late_arrival $pins 0.95]}]
     set count 0
     set step 0
     while {$miss > 0} {
         # Add the stages that the last measured step says are missing, at least one
         set add [expr {$step > 0 ? max(1, int($miss / $step)) : 1}]
-        set before [lindex [arrivals $pins] 1]
+        set before [late_arrival $pins 0.95]
         for {set i 0} {$i < $add} {incr i} {
             incr count
             set stage [odb::dbInst_create $block $buffer clock_${branch}_delay_$count]
@@ -256,9 +328,9 @@ foreach branch {registers gates srams} {
         }
         detailed_placement
         estimate_parasitics -placement
-        set step [expr {([lindex [arrivals $pins] 1] - $before) / $add}]
+        set step [expr {([late_arrival $pins 0.95] - $before) / $add}]
         set last_miss $miss
-        set miss [expr {$target - [lindex [arrivals $pins] 1]}]
+        set miss [expr {$target - [late_arrival $pins 0.95]}]
         if {$add == 1 && -$miss > $last_miss} {
             # Take the last stage out again when it overshoots by more than it was short
             set previous [[[$chain findITerm A] getNet] getFirstOutput]
@@ -270,7 +342,7 @@ foreach branch {registers gates srams} {
             [$chain findITerm Y] connect $net
             incr count -1
             estimate_parasitics -placement
-            set miss [expr {$target - [lindex [arrivals $pins] 1]}]
+            set miss [expr {$target - [late_arrival $pins 0.95]}]
             break
         }
     }
@@ -279,6 +351,44 @@ foreach branch {registers gates srams} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Trim each clock gate so that its latest register comes to the late target, then each leaf net
+# (registers on one buffer) to the target itself. A gate clocked later also leaves its enable more time.
+set register_target [expr {$tile_arrival + $tile_target}]
+set gate_groups {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        set pins [tree_sinks [[$inst findITerm GCLK] getNet]]
+        if {[llength $pins] > 0} {
+            dict set gate_groups [$inst getName]/CLK $pins
+        }
+    }
+}
+trim_groups "clock gates" $gate_groups [expr {$register_target + $::env(TOP_CTS_LATE_ALLOWANCE)}] max
+
+proc leaf_groups {pins} {
+    set groups {}
+    foreach pin $pins {
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        dict lappend groups [$inst getName]/A $pin
+    }
+    return $groups
+}
+set register_pins [concat [tree_sinks [lindex [dict get $branches registers] 1]] \
+    [tree_sinks [lindex [dict get $branches gates] 1]]]
+trim_groups "register leaves" [leaf_groups $register_pins] $register_target mean
+trim_groups "SRAM buffers" [leaf_groups [tree_sinks [lindex [dict get $branches srams] 1]]] \
+    [expr {$register_target - $::env(TOP_CTS_SRAM_LEAD)}] mean
+dict set sinks registers [tree_sinks [lindex [dict get $branches registers] 1]]
+dict set sinks gates [tree_sinks [lindex [dict get $branches gates] 1]]
+dict set sinks srams [tree_sinks [lindex [dict get $branches srams] 1]]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $trim_count trim buffers"
 
 # Clock report
 proc clock_line {label pins {offset {0 0}}} {
@@ -306,6 +416,20 @@ puts $clock_report
 read_sdc $::env(TOP_SDC)
 source flow/common/checks.tcl
 check_constrained
+
+# Scan outputs driven by a tile pin
+# The resizer left tile 0's scan output unbuffered over 280 um (709 ps of slew at the port): a buffer
+# beside the tile pin gives it a net that repair_design treats like any other.
+foreach port [$block getBTerms] {
+    if {![string match scan_out* [$port getName]]} continue
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "vcp_tile"} continue
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $::env(TOP_SCAN_OUT_BUFFER) -net [[$port getNet] getName] \
+        -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
+        -buffer_name [$port getName]_tile_buffer
+}
+detailed_placement
 
 # Setup at SS, hold at FF with margin
 # As in placement, the test pins' case analysis is lifted for repair_design.

@@ -55,7 +55,7 @@ floorplan beside 72,616 um2 of tiles and SRAM macros.
 RTL changes after freeze, each with its reason:
 
 - The stage FIFOs count a word when it leaves the capture register rather than when the tile's `out_valid` pin
-  offers it, and the full flag rises at 64 counted words (the specification, Stage FIFOs). Reason: the top's global
+  offers it, and the full flag rises at 64 counted words (the specification, Stage FIFOs, crossbar and stall). Reason: the top's global
   route on interim tile views had its worst setup path from tile 1's `out_valid` pin through FIFO 1's count and
   flag logic, 803 ps after the pin against the port's 540 ps budget (runs/vcp_top_route.rst). The bench, the
   mutant check and coverage of the top pass on the change.
