@@ -104,7 +104,7 @@ TOP_CTS_GATE := ICGx3_ASAP7_75t_L
 TOP_CTS_SRAM_BUFFER := BUFx6f_ASAP7_75t_L
 TOP_CTS_SRAM_LEAD := 50
 TOP_CTS_INSERTION_LIMIT := 600
-# Trim buffers lift early tile pins, gates and leaf nets; branch chains aim their latest 5% at the
+# Trim buffers lift early tile pins, gates and leaf nets; branch chains aim their latest 1% at the
 # registers' target and this allowance, about half the tile's own spread.
 TOP_CTS_TRIM_BUFFER := BUFx2_ASAP7_75t_L
 TOP_CTS_LATE_ALLOWANCE := 20

@@ -141,3 +141,102 @@ the gated top registers (189 ps) is over the 100 ps skew limit, and their latest
 insertion limit. The tile's trunk gives 232 to 276 ps to its pins, so its own spread of 72 ps adds to 43 ps across
 the pins. The skew and insertion across the hierarchy are therefore open, and the top's gated branches, whose
 gates sit up to 140 ps before their registers, must be balanced tighter before routing.
+
+Trimmed tree on the tile's global-route views
+---------------------------------------------
+
+Cause
+~~~~~
+
+In the run above the gated top registers spread over 189 ps, because the tree builder balances the registers below
+one clock gate but not one gate against another: a gate with a few registers reaches them about 100 ps before a gate
+with 128. The tile clock pins spread over 43 ps after the trunk's buffers were legalised. ``scan_out[0]`` was left as
+one unbuffered wire from tile 0's pin.
+
+Fix
+~~~
+
+``flow/top/cts.tcl`` now trims after the tree (``make top-cts``, the stage's own settings ``TOP_CTS_TRIM_BUFFER``
+and ``TOP_CTS_LATE_ALLOWANCE``):
+
+* each tile clock pin gets buffers (``BUFx2``, placed at the pin) until it is within one buffer of the latest pin;
+* each branch's delay chain now brings its latest 1% of registers, not its mean, to the registers' target (the mean
+  tile register, pin and half the tile's insertion) plus an allowance of 20 ps;
+* each clock gate gets buffers ahead of its clock pin until its latest register comes to that late target, so that a
+  gate with few registers is clocked later, which also leaves its enable more time;
+* each leaf buffer of the top's registers and each SRAM buffer gets buffers until its mean comes to its target.
+
+Each trim round measures the delay that one buffer added and corrects in the next round; the first round rounds down,
+since the first try, at an assumed 15 ps, overshot the tile pins (12 buffers where 4 were needed, 25 to 51 ps a
+buffer with the buffer at the tile's origin rather than at its pin). ``scan_out[*]`` ports driven by a tile pin get a
+``BUFx4`` beside that pin before ``repair_design``.
+
+Result
+~~~~~~
+
+Same netlist and placement as above except the stage FIFOs' count (RTL change after freeze, see the README), views
+``build/vcp_tile/views_grt`` from ``make tile-views-grt``, ``make top-cts TOP_TILE_VIEWS=build/vcp_tile/views_grt
+TOP_THREADS=3``, 2026-12-20:
+
+.. code-block:: text
+
+   cts: tile insertion at SS 264.7 to 336.9 ps, balanced to 300.8 ps
+   cts: trim tile pins round 0, 4 pins, 4 buffers, 37.2 ps a buffer
+   cts: registers branch, 10 delay stages, 0.4 ps from its target
+   cts: gates branch, 4 delay stages, 0.1 ps from its target
+   cts: srams branch, 8 delay stages, 6.7 ps from its target
+   cts: trim clock gates round 0, 47 pins, 143 buffers, 18.1 ps a buffer
+   cts: trim clock gates round 1, 47 pins, 59 buffers, 19.1 ps a buffer
+   cts: trim register leaves round 0, 11 pins, 29 buffers, 21.2 ps a buffer
+   cts: trim register leaves round 1, 15 pins, 15 buffers, 19.3 ps a buffer
+   cts: 261 trim buffers
+   core_clk arrival at SS (ps)           pins      min    mean     max    skew
+   top registers                       4924    544.4   587.8   665.6   121.3
+   top registers, free clock            373    544.4   576.1   665.6   121.3
+   top registers, gated clock          4551    559.6   588.7   636.2    76.6
+   tile clock pins                        8    266.7   269.9   274.3     7.6
+   tile registers (pin + insertion)       8    531.5   570.8   611.2    79.8
+   SRAM clock pins                       36    510.4   523.5   531.7    21.3
+   ss setup WNS -4.1 ps, TNS -4.1 ps, hold WNS 5.0 ps
+   ff setup WNS 135.9 ps, TNS 0.0 ps, hold WNS 5.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, placement parasitics (ps)
+     - Before the trims
+     - Trimmed
+   * - Tile clock pins
+     - 232 to 276
+     - 267 to 274
+   * - Gated top registers
+     - 461 to 650 (189)
+     - 560 to 636 (77)
+   * - Free top registers
+     - 545 to 642
+     - 544 to 666
+   * - Across the hierarchy (top and tile registers)
+     - 461 to 650 (189)
+     - 532 to 666 (134)
+   * - Hold buffers at FF
+     - 2,293
+     - 1,737
+   * - Setup WNS at SS after repair
+     - -56.4 (``scan_out[0]``)
+     - -4.1 (``scan_out[0]``)
+
+The gated registers now spread over 77 ps. The spread across the hierarchy (134 ps) and the latest arrival (666 ps)
+are still over the 100 ps and 600 ps limits, for two reasons read from the tree:
+
+* The latest 23 top registers (credit, FIFO count and head registers of tiles 4 and 6, and the core reset
+  synchronizer) hang on two wire-length repeaters (``wire19724``, ``max_length19725``, ``BUFx16f``) that the tree's
+  own net repair put on one leaf net of the free branch; they arrive 40 to 75 ps after the rest. The chain's 1% measure
+  does not see 23 of 373 registers, and a trim can only delay. That leaf needs its registers split by column before
+  the repair.
+* The tile's own insertion on these views is 265 to 337 ps, so with its pins at 270 ps its latest register comes at
+  611 ps. The trunk takes 51 ps from the port to the root, 40 ps in the root and 200 ps in all to the pins. Both
+  limits need either a faster trunk (wider wires on M6 and M7) or a shallower tree inside the tile; the plan gave
+  250 ps to each.
+
+These figures rest on placement parasitics and the interim views. The scan shift mode had -141.9 ps of hold before
+its own repair and +5.0 ps after it.

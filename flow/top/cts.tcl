@@ -232,12 +232,15 @@ set tile_pins [get_pins u_tile_*/core_clk]
 # buffers until it is within half a buffer of its target. The step is measured after each round.
 set trim_master $::env(TOP_CTS_TRIM_BUFFER)
 set trim_count 0
+# The database's pin of a timer pin (their names differ where they hold brackets)
+proc odb_iterm {pin} {
+    return [sta::sta_to_db_pin $pin]
+}
 proc trim_pin {pin stages} {
     global trim_master trim_count
     # Beside the pin itself: a tile's origin is far from its clock pin
-    set name [get_full_name $pin]
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    set box [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getBBox]
+    set iterm [odb_iterm $pin]
+    set box [$iterm getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
     for {set i 0} {$i < $stages} {incr i} {
@@ -247,18 +250,21 @@ proc trim_pin {pin stages} {
             -net_name clock_trim_$trim_count
         incr trim_count
     }
-    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]] setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
 }
 
 # Trim a set of groups: each group is a pin to delay and the sinks whose arrival it moves.
 # The late measure of a group (its mean or its latest sink) is brought to the target.
 proc trim_groups {label groups target measure} {
-    set step 15.0
+    # A trim buffer gave 19 to 25 ps at SS in the first runs. The first round rounds down, so that it
+    # does not overshoot before the step is measured.
+    set step 22.0
     for {set round 0} {$round < 3} {incr round} {
         set moves {}
         dict for {pin sinks} $groups {
             set value [expr {$measure eq "max" ? [lindex [arrivals $sinks] 2] : [lindex [arrivals $sinks] 1]}]
-            set stages [expr {int(round(($target - $value) / $step))}]
+            set ratio [expr {($target - $value) / $step}]
+            set stages [expr {$round == 0 ? int(floor($ratio)) : int(round($ratio))}]
             if {$stages > 0} {
                 dict set moves $pin [list $stages $value]
             }
@@ -306,15 +312,15 @@ foreach branch {registers gates srams} {
     if {$branch eq "srams"} {
         set target [expr {$target - $::env(TOP_CTS_SRAM_LEAD)}]
     }
-    # The chain brings the branch's late end to the target and an allowance; trims lift the rest.
+    # The chain brings the branch's latest 1% to the target and an allowance; trims lift the rest.
     set target [expr {$target + $::env(TOP_CTS_LATE_ALLOWANCE)}]
-    set miss [expr {$target - [late_arrival $pins 0.95]}]
+    set miss [expr {$target - [late_arrival $pins 0.99]}]
     set count 0
     set step 0
     while {$miss > 0} {
         # Add the stages that the last measured step says are missing, at least one
         set add [expr {$step > 0 ? max(1, int($miss / $step)) : 1}]
-        set before [late_arrival $pins 0.95]
+        set before [late_arrival $pins 0.99]
         for {set i 0} {$i < $add} {incr i} {
             incr count
             set stage [odb::dbInst_create $block $buffer clock_${branch}_delay_$count]
@@ -328,9 +334,9 @@ foreach branch {registers gates srams} {
         }
         detailed_placement
         estimate_parasitics -placement
-        set step [expr {([late_arrival $pins 0.95] - $before) / $add}]
+        set step [expr {([late_arrival $pins 0.99] - $before) / $add}]
         set last_miss $miss
-        set miss [expr {$target - [late_arrival $pins 0.95]}]
+        set miss [expr {$target - [late_arrival $pins 0.99]}]
         if {$add == 1 && -$miss > $last_miss} {
             # Take the last stage out again when it overshoots by more than it was short
             set previous [[[$chain findITerm A] getNet] getFirstOutput]
@@ -342,7 +348,7 @@ foreach branch {registers gates srams} {
             [$chain findITerm Y] connect $net
             incr count -1
             estimate_parasitics -placement
-            set miss [expr {$target - [late_arrival $pins 0.95]}]
+            set miss [expr {$target - [late_arrival $pins 0.99]}]
             break
         }
     }
@@ -369,7 +375,7 @@ trim_groups "clock gates" $gate_groups [expr {$register_target + $::env(TOP_CTS_
 proc leaf_groups {pins} {
     set groups {}
     foreach pin $pins {
-        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        set net [[odb_iterm $pin] getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
