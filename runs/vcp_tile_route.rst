@@ -362,3 +362,45 @@ extraction, which its own comment says drops the router's patches, and unroutes 
 The run was stopped. The ECO must start from the fill stage's database as written (``6_fill.odb``), not from one
 loaded beside extraction, and route only the touched nets. No tile GDS, hand-off view or tile sign-off run exists
 yet.
+
+Fourth run, on 12 threads
+-------------------------
+
+The build folder of the third run did not survive, so ``make tile-route`` rebuilt the tile from synthesis on the same
+commit's flow (2026-12-20). Synthesis, floorplan, placement, the clock tree and global route gave the same figures as
+the third run (global route: setup -2.28 ps, hold -33.89 ps after repair). Detailed routing now keeps 12 threads
+(``TILE_ROUTE_THREADS``); the router gave the same marker count after every pass as the third run on 8 threads, and
+ended with none after 2 hours 19 minutes, against 5 hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers at its end
+     - Elapsed, 12 threads
+   * - 0
+     - 14,103
+     - 11 min
+   * - 1
+     - 3,078
+     - 18 min
+   * - 2
+     - 2,488
+     - 18 min
+   * - 3
+     - 431
+     - 16 min
+   * - 4
+     - 120
+     - 9 min
+   * - 5 to 11
+     - 50, 33, 25, 24, 24, 15, 11
+     - 7 min falling to 1 min
+   * - 12 to 16
+     - 11, 4, 1, 1, 0
+     - 
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   detail_route: 0 violations

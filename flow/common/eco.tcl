@@ -67,6 +67,14 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
   # Repairs on the extracted parasitics
   global_route -start_incremental
+  # Removing the fillers leaves the estimator with invalid parasitics, which
+  # stops the repairs (EST-0104): estimate again and read the extracted
+  # parasitics over the estimate, so that only the nets that the repairs change
+  # are estimated, from their placement.
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/6_fill.spef
+  }
   set free_ports [get_ports -quiet $::env(ECO_FREE_PORTS)]
   if {[llength $free_ports] > 0} {
     unset_case_analysis $free_ports
