@@ -498,3 +498,50 @@ Both setup paths need a change before the top's detailed route: the full flag mu
 ``out_valid`` (an RTL change after freeze, with this report as its reason), and the data gates of the destinations
 must be clocked nearer their registers or their enables computed a cycle earlier. Detailed routing of the top did
 not run.
+
+Global route on the trimmed tree (stopped)
+------------------------------------------
+
+The clock tree of ``runs/vcp_top_cts.rst`` (Trimmed tree), with the stage FIFOs' new count, was routed by ``make
+top-grt TOP_TILE_VIEWS=build/vcp_tile/views_grt TOP_THREADS=3`` on 2026-12-20. Before repair the global routes gave:
+
+.. code-block:: text
+
+   ss setup WNS -270.0 ps, TNS -11479.9 ps, hold WNS -212.7 ps
+   ff setup WNS 136.4 ps, TNS 0.0 ps, hold WNS -242.4 ps
+
+The setup repair brought SS to -1.7 ps (``scan_out[0]``, 82 buffers and 120 resized cells). The hold repair found
+1,875 endpoints at FF, the worst at -242.4 ps, and had not ended its first iteration after 30 minutes, so the run
+was stopped. The tree stage had met hold at FF on placement parasitics, so the clock arrivals had moved.
+
+Cause
+~~~~~
+
+A session without repair (global route of ``4_cts.odb`` alone, then the timer on its routes) shows the clock
+arrivals against those of the placement estimate that the tree stage balanced with:
+
+.. code-block:: text
+
+   clock pin (SS)                                      placement   global route
+   u_tile_0/core_clk                                       274.3          322.3
+   u_tile_3/core_clk                                       269.9          353.1
+   u_tile_6/core_clk                                       266.8          319.8
+   source_data[510]  (FIFO 3 head register)                 589.1          906.1
+   u_crossbar.destination[4].credit[2]                      665.6          699.9
+
+The worst hold path runs from ``stage[0].u_fifo.occupancy[0]`` to the scan input of ``source_data[510]``, whose clock
+passes the gates branch, a trim chain and the head gate of FIFO 3. The global routes of that branch's clock nets
+detour far beyond their pins: ``clknet_1_0_0_clock_gates`` joins two buffers 59 um apart in one row with 295 um of
+guides (153 um of them on M7), ``clknet_0_stage[3].u_fifo.head_clk`` spans 8 um of pins with 338 um of guides, and
+the gates branch's leaf net ``clknet_2_0__leaf_clock_gates`` reaches trim buffers from x = 30 um to 270 um. The
+estimate that the tree stage balances with (Steiner wires at the M5 resistance) sees none of those detours. The
+clock nets share the spine's M4 to M7 with the nine crossbar buses, which is where the router had overflowed in the
+earlier probes.
+
+Next
+~~~~
+
+The top's clock nets must be routed, or at least given their layers and room, before the tree is balanced: route the
+clock nets first (and keep them on M6 and M7 out of the buses' way), balance on the global-route parasitics of the
+clock nets rather than on the Steiner estimate, and split the gates branch by column so that no leaf net spans the
+spine. No top detailed route, GDS or sign-off run exists from this round.
