@@ -538,6 +538,10 @@ estimate that the tree stage balances with (Steiner wires at the M5 resistance) 
 clock nets share the spine's M4 to M7 with the nine crossbar buses, which is where the router had overflowed in the
 earlier probes.
 
+The same session with the clock nets held to M6 and M7 (``set_routing_layers -clock M6-M7``) moved
+``source_data[510]`` to 737.1 ps and the tile pins to 260.4 to 339.4 ps: less detour, but the spread stays far from
+the placement estimate's, so a layer range alone does not cure it.
+
 Next
 ~~~~
 
