@@ -695,11 +695,16 @@ module vcp_tb;
 
   // resets
 
+  // The design's assertions are off until both reset ports have been low for long enough to pass
+  // their synchronizers: before that the registers hold their power-up values, which a gate-level run
+  // draws at random, and a check on them would judge a state that no reset has defined.
   task automatic power_up();
     note("power-up reset");
+    $assertoff;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (8) @(negedge ring_clk);
+    $asserton;
     ring_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
