@@ -25,3 +25,8 @@ vcp_top_cts_interim,2026-12-20,9c7c874,vcp_top,cts,0.0095,,-0.1625,,,,75,,same p
 vcp_top_cts_grt_views,2026-12-20,04a43d0,vcp_top,cts,-0.0564,-0.0564,0.0030,,,77087,76,,tile views written outside the make targets from the tile's global-route database; top registers 461-650 ps at SS (skew 189 ps); 2293 hold buffers; only setup miss scan_out[0] in func
 vcp_top_grt_grt_views,2026-12-20,04a43d0,vcp_top,global_route,-0.1148,-2.0332,-0.0397,0,,77530,76,,tile views from the tile's global-route database; stopped at the stage's 20 ps setup limit; worst tile 1 out_valid into FIFO 1's full flag; 17 hold endpoints left at FF
 vcp_tile_route,2026-12-20,bd1b5ce,vcp_tile,detail_route,-0.01688,-0.07297,-0.02428,0,0,,,,sixteen passes in 5 h on 8 threads; 14103 markers after the first; timing on extracted parasitics before the ECO; 22 slew or capacitance misses
+vcp_tile_route_12,2026-12-20,affd12e,vcp_tile,detail_route,,,,0,0,,,,same flow as the third run rebuilt from synthesis; 12 threads; the same markers after each pass; 0 after 16 passes in 2 h 19 min
+vcp_tile_eco,2026-12-20,b27bd85,vcp_tile,eco,-0.00967,-0.02717,0.00385,0,0,5488,66,,one round: 6 slew buffers and 193 hold buffers; 888 nets routed again to 0 markers in 1 h 32 min; 5 slew misses left; extracted
+vcp_tile_signoff,2026-12-20,521c6af,vcp_tile,signoff,-0.00967,-0.02717,-0.00992,0,0,5488,66,,SIGNOFF FAIL: 24 checks pass incl. drc lvs ir gatesim; slack clocks electrical fail and are pending; hold is shift mode at FF
+vcp_top_cts_trimmed,2026-12-20,6bb0898,vcp_top,cts,-0.0041,-0.0041,0.0050,,,77071,76,,trimmed tree on interim tile views; 261 trim buffers; top registers 544-666 ps and tile registers 532-611 ps at SS (placement parasitics); 1737 hold buffers
+vcp_top_grt_trimmed,2026-12-20,6bb0898,vcp_top,global_route,-0.2700,-11.4799,-0.2424,0,,,76,,before repair; clock nets detour on the global routes (source_data[510] clock 589 -> 906 ps); hold repair at 1875 endpoints stopped after 30 min

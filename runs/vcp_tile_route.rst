@@ -404,3 +404,53 @@ ended with none after 2 hours 19 minutes, against 5 hours.
 
    [INFO DRT-0199]   Number of violations = 0.
    detail_route: 0 violations
+
+ECO on the routed tile
+----------------------
+
+``make tile-handoff`` ran fill, the ECO stage (``flow/common/eco.tcl`` with its extraction sessions), the stream to
+GDS and the hand-off views on the fourth run's routed database (2026-12-20). The ECO's first try stopped in
+``repair_design`` with ``EST-0104 inconsistent parasitics state``: removing the fillers had left the estimator with
+invalid parasitics. The stage now estimates again and reads the extracted parasitics over that estimate before its
+repairs. The second try:
+
+.. code-block:: text
+
+   eco: setup -16.875 ps, hold -24.282 ps, 22 slew or capacitance violations
+   [INFO RSZ-0034] Found 9 slew violations.
+   [INFO RSZ-0038] Inserted 6 buffers in 9 nets.
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0046] Found 168 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 193 hold buffers.
+   eco: 888 nets to route again
+   [INFO DRT-0199]   Number of violations = 5160.     (first pass over the whole die)
+   ... 1025, 961, 86, 17, 12, 12, 0
+   [INFO DRT-0267] cpu time = 12:28:36, elapsed time = 01:31:48
+   eco: detailed route left 0 violations
+   eco_check: setup -9.667 ps, hold 3.845 ps, 5 slew or capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, SS setup and FF hold (ps)
+     - Before the ECO
+     - After the ECO
+   * - Setup WNS, TNS
+     - -16.9, -73.0
+     - -9.7, -27.2
+   * - Hold WNS
+     - -24.3
+     - +3.8
+   * - Slew or capacitance misses (worst, against 320 ps)
+     - 22 (352.7 ps)
+     - 5 (351.0 ps)
+
+Hold is met. Setup and slew are not: the repairs read each changed net on its placement estimate, and there the
+setup repair saw +6.2 ps after resizing two cells, so it stopped; on the new extraction the worst path
+(``request_address[3]`` to a register-file element, through a ``BUFx6f`` whose 30 fF net gives 223 ps of slew at the
+register) misses by 9.7 ps. A second round on the new extraction is the next step. The router visited the whole die
+again (5,160 markers after its first pass) for 199 new cells, since the hold buffers sit among the densest rows, and
+took 1 h 32 min on 12 threads, against 15 minutes for 40 buffers in the kit notes.
+
+The GDS stream (``make tile-gds``) wrote ``build/vcp_tile/final.gds``, and the hand-off views were written one corner
+a session into ``build/vcp_tile/views``. Layout picture of the routed tile: ``runs/vcp_tile_route.png``.

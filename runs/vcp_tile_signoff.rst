@@ -1,0 +1,95 @@
+Tile sign-off
+=============
+
+``signoff run signoff/vcp_tile.toml`` in full, every mode and corner, on the routed tile after its ECO
+(``build/vcp_tile/final.odb`` and ``final.gds`` from ``make tile-handoff``, commit ``b27bd85``), 2026-12-20.
+
+First run
+---------
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcp_tile (not signed off): 23 passed; failed: gatesim, slack, clocks, electrical, record;
+   not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Passed: lock, placement, size, structure, grid, design, crossings, equiv, parasitics, corners, bench, lvs,
+coverage, exceptions, constrained, sdc, rtl, routing, drc, mutants, power, ir and goals. Excerpts:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 98 windows; --seed draws others
+           note: 15084 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  ir           drop/VDD 0.14371 % (at most 1), drop/VSS 0.12814 % (at most 1)
+   figures: synth_cells=32200 die_area_um2=8538.6 core_area_um2=8258.1 cell_area_um2=5487.9
+            wire_length_um=2.2393e+05 power_mw=1.2671 setup_slack_ns=-0.009667 hold_slack_ns=-0.009922
+
+Failures, each with its cause as read from the reports:
+
+``gatesim`` (0 of 22): every test stopped at 1 ns on the loader's ``load_one_tile`` assertion, for the synthesized
+and the final netlist and for every power-up draw (three random seeds and all ones). Gate-level runs start every
+register at a drawn value; the assertion, in the top's RTL around the tile netlist, judged that state before the
+synchronized core reset had arrived. The bench now turns the design's assertions off at power-up and on again after
+eight ``ring_clk`` cycles with both reset ports low (``tb/vcp_tb.sv``, ``power_up``). ``signoff run --only
+lock,design,bench,gatesim`` then passed 22 of 22 items.
+
+``slack`` (28 of 30):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.009667 ns, request_address[3]$_DFF_P_/QN to u_regfile.g_vector[7].g_element[5].element[1]$_DFF_P_/D;
+        3 of 10014 endpoints miss, by 0.02717 ns in all
+   fail hold/shift/FF: -0.009922 ns, in_data[107] to u_queue.arrival_data[107]$_DFF_P_/D; 19 of 10014 endpoints miss,
+        by 0.07142 ns in all
+
+The setup miss is the ECO's (``runs/vcp_tile_route.rst``, ECO on the routed tile). The hold misses are the intake
+registers' data inputs from the ports in the shift mode: there the ports' minimum input delay is 0 ps, counted from
+the registers' mean clock arrival (180.4 ps at FF in the worst path's report), while the intake branch clocks
+``u_queue.arrival_data[107]`` later, through ``u_intake_gate`` and six delay buffers. The functional mode's 20 ps
+minimum covers it. The flow repairs the shift mode's hold only at the tree stage, on placement parasitics
+(``flow/tile/cts_shift.tcl``); the global-route and ECO repairs read the functional constraints alone, so the
+shift mode must join the ECO.
+
+``clocks`` (5 of 10):
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.074796 ns (at most 0.05555), u_queue.arrival_data[105]$_DFF_P_/CLK at 0.4035,
+        mean 0.3288; 52 of 354 port registers over   (TT 0.063677 ns, 52 over; FF 0.056964 ns, 22 over)
+   fail slew/func/TT: 188.6 ps (at most 60), in_credit$_SDFFE_PP0N_/CLK; 37 of 4943 pins over   (shift the same)
+
+The intake branch, behind ``u_intake_gate``, clocks its 128 arrival registers up to 75 ps after the port registers'
+mean; the tree must bring that branch to the mean. 37 clock pins see slow edges at TT, the worst at ``in_credit``.
+
+``electrical`` (11 of 13): 5 pins over the 320 ps slew limit in both modes, the worst ``_31813_/A`` at 350.9 ps and
+``permute_vector_b[76]$_DFF_P_/D`` at 345.0 ps, the misses that the ECO left.
+
+``record``: ``runs/signoff.csv`` had no row for the tile; the second run writes it (``--record``).
+
+Second run
+----------
+
+On the same databases, with the bench's power-up change (commit ``521c6af``), ``signoff run signoff/vcp_tile.toml -j 7
+--record``:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vcp_tile (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: frozen,
+   macros, antenna, rebuilt, levels, faults, record
+
+``slack``, ``clocks`` and ``electrical`` fail with the same items and figures as in the first run. Each stands in
+``signoff/pending`` with its figure and cause; ``signoff run --only slack,clocks,electrical`` then reads all three as
+OPEN. ``runs/signoff.csv`` holds the figures of this run.
+
+The project's own checks on the routed tile: ``scripts/vt_share.py`` on the sign-off netlist gives 7.65% SLVT cells
+(2,933 of 38,350; limit 32%), and ``make scan-shift-tile`` shifts both chains through ``final.odb`` (2,472 and 2,471
+cycles, ``SCAN SHIFT PASS 2 chains``). Flat timing, skew and insertion across the hierarchy and the power ratio need
+the routed top and have not run.
+
+Next: a second ECO round on the new extraction with the shift mode's hold in it; bring the intake branch to the port
+registers' mean and mend the 37 slow clock pins in the tree stage (which means routing the tile again); the five
+slew misses in the same round.
