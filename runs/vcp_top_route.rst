@@ -542,6 +542,17 @@ The same session with the clock nets held to M6 and M7 (``set_routing_layers -cl
 ``source_data[510]`` to 737.1 ps and the tile pins to 260.4 to 339.4 ps: less detour, but the spread stays far from
 the placement estimate's, so a layer range alone does not cure it.
 
+Across all top registers the global routes give (SS, ``core_clk`` and ``ring_clk`` registers together, so the
+minimum is a ``ring_clk`` register):
+
+.. code-block:: text
+
+   top registers (SS, GRT)       5031  min  112.7  p5  604.2  median  632.4  p95  810.2  max  906.1
+   tile clock pins                  8  min  319.8  p5  319.8  median  334.7  p95  353.3  max  353.3
+
+against 544 to 666 ps for the top's ``core_clk`` registers and 267 to 274 ps for the tile pins on the estimate. The
+latest 5% of the top registers are 180 ps after the median.
+
 Next
 ~~~~
 
