@@ -454,3 +454,26 @@ took 1 h 32 min on 12 threads, against 15 minutes for 40 buffers in the kit note
 
 The GDS stream (``make tile-gds``) wrote ``build/vcp_tile/final.gds``, and the hand-off views were written one corner
 a session into ``build/vcp_tile/views``. Layout picture of the routed tile: ``runs/vcp_tile_route.png``.
+
+Second ECO round, probe
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To judge whether a second round clears what the first left, the same stage script (``flow/common/eco.tcl``, unchanged)
+ran once more outside make, in a scratch folder, with the first round's ``final.odb``, ``final.def`` and its
+extraction standing in for the fill stage's files (2026-12-20). It is a probe: the make flow runs one round, and
+neither its database nor its figures are the tile that sign-off read.
+
+.. code-block:: text
+
+   eco: setup -9.667 ps, hold 3.845 ps, 5 slew or capacitance violations
+   [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   eco: 165 nets to route again
+   [INFO DRT-0199]   Number of violations = 1538.   ... 526, 518, 47, 18, 16, 16, 0
+   eco_check: setup 2.785 ps, hold 4.661 ps, 4 slew or capacitance violations
+
+A second round meets setup (+2.8 ps) and functional hold (+4.7 ps) on its own extraction, in about 80 minutes on 12
+threads. Four slew misses stay (``_31813_/A`` 349.8 ps, ``permute_vector_b[76]/D`` 343.6 ps, the input buffer
+``input11184/A`` 336.4 ps, ``_55392_/Y`` 333.0 ps): ``repair_design`` reads them as mended on its estimate. They need
+their drivers sized or moved by name, and the shift mode's hold is still outside the stage.
