@@ -70,7 +70,7 @@ export TILE_GRT_ADJUSTMENT TILE_GRT_SETUP_LIMIT TILE_ROUTE_THREADS TILE_FILL_CEL
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) LANES=$(TILE_LANES) TMPDIR=/tmp CLOCK_GATE_LIBERTY=$(TILE_BUILD)/liberty
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-picture tile-check tile-check-test tile-early tile-faults
-.PHONY: tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco tile-gds tile-final tile-handoff tile-route-picture
+.PHONY: tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco1 tile-eco tile-gds tile-final tile-handoff tile-route-picture
 
 # Synthesis
 TILE_SYNTH_STAMP = $(TILE_BUILD)/1_synth.stamp --setting LANES=$(TILE_LANES) \
@@ -206,32 +206,60 @@ tile-fill: tile-route
 	$(TILE_ENV) $(call openroad_tcl,flow/tile/fill.tcl,$(TILE_BUILD)/6_fill.log); \
 	$(STAMP) commit $(TILE_BUILD)/6_fill.stamp
 
-# Last repairs on the routed database, which pass it on unchanged when nothing fails
-# Parasitics are extracted in sessions of their own, before and after the repairs.
+# Last repairs on the routed database, in two rounds
+# Parasitics are extracted in sessions of their own, before and after each round.
+# The first round repairs timing, hold, slew and capacitance and passes the
+# database on unchanged when nothing fails. The second reads the first one's
+# extraction, makes the tile's clock tree edits (flow/tile/eco_clock.tcl) and
+# repairs again, with a slew margin for nets whose placement estimate reads
+# better than their extraction; its result is checked in both modes.
+TILE_ECO_SLEW_MARGIN := 20
 TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
   ECO_SIGNAL_LAYERS=M2-$(TILE_TOP_LAYER) ECO_CLOCK_LAYERS=M4-$(TILE_TOP_LAYER) \
   ECO_GRT_ADJUSTMENT="$(TILE_GRT_ADJUSTMENT)" ECO_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
   ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS=""
+TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
+TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 \
+  ECO_EDIT_TCL=flow/tile/eco_clock.tcl ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN)
+TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl \
+  flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS)" \
-  --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def \
-  $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) flow/common/platform.mk \
-  flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_extract.tcl \
-  flow/common/eco_report.tcl flow/common/eco_check.tcl
+  --output $(TILE_BUILD)/7_eco1.odb --output $(TILE_BUILD)/7_eco1.def --output $(TILE_BUILD)/7_eco1.spef \
+  $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS)
+TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
+  --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN)" \
+  --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
+  $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
+  $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl flow/tile/eco_clock.tcl
 
-tile-eco: tile-fill
+tile-eco1: tile-fill
 	@if $(STAMP) check $(TILE_ECO_STAMP); then exit 0; fi; set -e; \
 	echo "eco: parasitics of the routed database"; \
-	$(TILE_ECO_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
-	echo "eco: timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TILE_ECO_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_eco.log); \
+	$(TILE_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
+	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
+	$(TILE_ECO1_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_eco.log); \
 	grep '^eco:' $(TILE_BUILD)/7_eco.log; \
-	echo "eco: parasitics and timing of the result"; \
-	$(TILE_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
-	$(TILE_ECO_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
-	cat $(TILE_BUILD)/eco.rpt $(TILE_BUILD)/eco_after.rpt; \
+	echo "eco: parasitics and timing of the first round"; \
+	$(TILE_ECO1_ENV) ECO_EXTRACT_DB=7_eco1 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
+	$(TILE_ECO1_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
+	cat $(TILE_BUILD)/eco1.rpt $(TILE_BUILD)/eco1_after.rpt; \
 	grep '^eco_check:' $(TILE_BUILD)/7_3_check.log; \
 	$(STAMP) commit $(TILE_BUILD)/7_eco.stamp
+
+tile-eco: tile-eco1
+	@if $(STAMP) check $(TILE_ECO2_STAMP); then exit 0; fi; set -e; \
+	echo "eco: second round, clock tree edits and repairs on the first round's extraction"; \
+	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_4_eco2.log); \
+	grep -E '^(eco|clock_edits):' $(TILE_BUILD)/7_4_eco2.log; \
+	echo "eco: parasitics and timing of the second round, functional and shift modes"; \
+	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
+	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_6_check.log); \
+	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_SHIFT_SDC) ECO_REPORT=eco2_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_7_check_shift.log); \
+	cat $(TILE_BUILD)/eco2.rpt $(TILE_BUILD)/eco2_after.rpt $(TILE_BUILD)/eco2_shift_after.rpt; \
+	grep '^eco_check:' $(TILE_BUILD)/7_6_check.log $(TILE_BUILD)/7_7_check_shift.log; \
+	$(STAMP) commit $(TILE_BUILD)/7_eco2.stamp
 
 # GDS streamed from the final DEF, cells kept as instances
 TILE_GDS_STAMP = $(TILE_BUILD)/8_gds.stamp --output $(TILE_BUILD)/final.gds \

@@ -114,10 +114,17 @@ TOP_HOLD_MARGIN := 5
 
 # Routing, fill and stream settings
 # Detailed routing keeps 8 threads on every run, so that its result repeats.
-# Over the tiles M6 and M7 are the only free layers and carry no pins, so they keep less in reserve.
-TOP_GRT_ADJUSTMENT := 0.2
-TOP_GRT_UPPER_ADJUSTMENT := 0.1
-TOP_GRT_SETUP_LIMIT := 20
+# Over the tiles M6 and M7 are the only free layers and carry no pins, so they keep no reserve.
+# With 0.2 on M2 to M5 and 0.1 on M6 and M7 the router spent its congestion iterations ripping up the
+# spine's nets, clock nets with them, which came back with detours (a 59 um clock net got 295 um of
+# guides; the top registers' clock at SS spread to 604-906 ps, p5 to max). With 0.05 and 0 the same tree
+# routed without overflow in 99 s, and its registers read 592-696 ps (p5 608, p95 656); the clock nets
+# routed alone read 586-726 ps (p5 603, p95 631). Runs of 2026-12-20, runs/vcp_top_route.rst.
+TOP_GRT_ADJUSTMENT := 0.05
+TOP_GRT_UPPER_ADJUSTMENT := 0.0
+# The setup repair on global routes left scan_out[0] at -27.0 ps (its functional-mode budget, from a tile's
+# scan output across the die); the routed database's ECO repairs it on extracted parasitics.
+TOP_GRT_SETUP_LIMIT := 40
 TOP_ROUTE_THREADS := 8
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_GDS_ALLOW_EMPTY := fakeregfile_*

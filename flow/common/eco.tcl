@@ -1,7 +1,14 @@
 # ECO on a level's routed database (vcp_tile or vcp_top)
 #
-# ECO_DIR holds 6_fill.odb, 6_fill.def and 6_fill.spef (flow/common/eco_extract.tcl)
-# and gets final.odb, final.def, final.v and the reports. ECO_LIBS reads the
+# ECO_DIR holds the input's .odb, .def and .spef (flow/common/eco_extract.tcl),
+# named by ECO_INPUT (6_fill unless set), and gets the output's .odb, .def and .v,
+# named by ECO_OUTPUT (final unless set), and the reports, whose names start
+# with ECO_REPORT (eco unless set), so that rounds can follow each other.
+# ECO_EDIT_TCL, when set, is a level's own edits (the clock tree's, say),
+# sourced once the cells are locked and before the repairs; their cells and
+# nets are placed and routed like the repairs' ones. ECO_SLEW_MARGIN, when set,
+# is the slew margin in percent for repair_design, for nets whose estimate
+# reads better than their extraction. ECO_LIBS reads the
 # level's Liberty; ECO_SDC, ECO_SIGNAL_LAYERS, ECO_CLOCK_LAYERS,
 # ECO_GRT_ADJUSTMENT (layer and value pairs), ECO_HOLD_MARGIN, ECO_THREADS and
 # ECO_FILL_CELLS are the level's settings; ECO_FREE_PORTS are inputs under
@@ -9,7 +16,18 @@
 
 source $::env(ECO_LIBS)
 set out $::env(ECO_DIR)
-read_db $out/6_fill.odb
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set input [eco_setting ECO_INPUT 6_fill]
+set output [eco_setting ECO_OUTPUT final]
+set report [eco_setting ECO_REPORT eco]
+set edits [eco_setting ECO_EDIT_TCL ""]
+set slew_margin [eco_setting ECO_SLEW_MARGIN ""]
+read_db $out/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(SET_RC)
@@ -28,7 +46,7 @@ foreach {layer adjustment} $::env(ECO_GRT_ADJUSTMENT) {
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/6_fill.spef
+  read_spef -corner $corner $out/$input.spef
 }
 
 # What is left to fix
@@ -39,12 +57,12 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: setup $setup ps, hold $hold ps, $electrical slew or capacitance violations"
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
   # Pass the routed database on unchanged
   puts "eco: nothing to fix"
-  file copy -force $out/6_fill.odb $out/final.odb
-  file copy -force $out/6_fill.def $out/final.def
-  write_verilog $out/final.v
+  file copy -force $out/$input.odb $out/$output.odb
+  file copy -force $out/$input.def $out/$output.def
+  write_verilog $out/$output.v
 } else {
   # Keep every cell in place and remember where it stood
   remove_fillers
@@ -73,13 +91,21 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   # are estimated, from their placement.
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_fill.spef
+    read_spef -corner $corner $out/$input.spef
+  }
+  if {$edits ne ""} {
+    puts "eco: edits from $edits"
+    source $edits
   }
   set free_ports [get_ports -quiet $::env(ECO_FREE_PORTS)]
   if {[llength $free_ports] > 0} {
     unset_case_analysis $free_ports
   }
-  repair_design
+  if {$slew_margin ne ""} {
+    repair_design -slew_margin $slew_margin
+  } else {
+    repair_design
+  }
   if {[llength $free_ports] > 0} {
     set_case_analysis 0 $free_ports
   }
@@ -122,53 +148,89 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   global_route -end_incremental
 
   # Route the touched nets among the routed wires
-  # A pin whose access the router cannot find again (DRT-1231 and its kin) sits
-  # on a net that the repairs did not touch: its wires go too, and the router
-  # runs again, at most three times.
+  # Where the router stops on a pin whose access it cannot find again
+  # (DRT-1231 and its kin, on the tile's second round a scan input beside a new
+  # hold buffer), the wires around that pin go too, and the router runs again,
+  # at most three times.
   set_thread_count $::env(ECO_THREADS)
   set attempt 0
   while {1} {
     incr attempt
-    if {![catch {detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    # The router's messages are kept too: its error names only the message's
+    # number, and the pin stands in the message line before it.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/${report}_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     puts "eco: detailed route attempt $attempt stopped: $message"
     if {$attempt >= 3 || ![regexp {DRT-(1231|0073|0074|2000)} $message]} {
       error "eco: detailed route failed: $message"
     }
-    set freed 0
-    foreach word [regexp -all -inline {[^\s(){}]+} $message] {
+    set named [join [regexp -all -inline -line {^.*DRT-(?:1231|0073|0074|2000).*$} $messages] "\n"]
+    # Each named pin's cell and the cells within a micron of it lose the wires
+    # of all their signal nets, so that the router finds the pin's access again
+    # among fresh wires (the named pin's own net may already be one of the
+    # touched ones).
+    set pins 0
+    set freed {}
+    foreach word [regexp -all -inline {[^\s(){}]+} "$message\n$named"] {
       set parts [split $word /]
       if {[llength $parts] < 2} {
         continue
       }
       set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-      if {$inst eq "NULL"} {
+      if {$inst eq "NULL" || [$inst findITerm [lindex $parts end]] eq "NULL"} {
         continue
       }
-      set iterm [$inst findITerm [lindex $parts end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
+      incr pins
+      set box [$inst getBBox]
+      set margin 1000
+      set x0 [expr {[$box xMin] - $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            lappend freed $net
+          }
+        }
       }
-      set net [$iterm getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr freed
-      }
-      puts "eco: route [$net getName] again"
+      puts "eco: $word has no access point; the nets of its cell and its neighbours are routed again"
     }
-    if {$freed == 0} {
-      error "eco: detailed route failed and named no routed pin: $message"
+    if {$pins == 0} {
+      error "eco: detailed route failed and named no pin: $message"
     }
+    puts "eco: [llength $freed] more nets to route again"
+    # The global router routes again only the nets that it sees change: each
+    # freed net has a pin taken off and put back.
     global_route -start_incremental
+    foreach net $freed {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
     global_route -end_incremental
   }
 
   # Keep the database, then stop on a marker that the router left
   set count 0
-  if {[file exists $out/eco_route_drc.rpt]} {
-    set handle [open $out/eco_route_drc.rpt]
+  if {[file exists $out/${report}_route_drc.rpt]} {
+    set handle [open $out/${report}_route_drc.rpt]
     set count [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
   }
@@ -178,16 +240,16 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   global_connect
   source flow/common/checks.tcl
   check_supplies
-  write_db $out/final.odb
-  write_def $out/final.def
-  write_verilog $out/final.v
+  write_db $out/$output.odb
+  write_def $out/$output.def
+  write_verilog $out/$output.v
   if {$count > 0} {
-    error "eco: detailed route left $count violations, see $out/eco_route_drc.rpt"
+    error "eco: detailed route left $count violations, see $out/${report}_route_drc.rpt"
   }
 }
 
-set handle [open $out/eco.rpt w]
+set handle [open $out/$report.rpt w]
 puts $handle "Before the ECO:\n$before"
 close $handle
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/eco_worst.rpt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/eco_hold.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/${report}_worst.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/${report}_hold.rpt

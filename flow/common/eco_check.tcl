@@ -2,20 +2,30 @@
 
 source $::env(ECO_LIBS)
 set out $::env(ECO_DIR)
-read_db $out/final.odb
+# The output of the round (final unless ECO_OUTPUT says), and the reports'
+# names (eco unless ECO_REPORT says)
+set output final
+if {[info exists ::env(ECO_OUTPUT)] && $::env(ECO_OUTPUT) ne ""} {
+  set output $::env(ECO_OUTPUT)
+}
+set report eco
+if {[info exists ::env(ECO_REPORT)] && $::env(ECO_REPORT) ne ""} {
+  set report $::env(ECO_REPORT)
+}
+read_db $out/$output.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/final.spef
+  read_spef -corner $corner $out/$output.spef
 }
 source flow/common/eco_report.tcl
 set after [eco_report "After the ECO"]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set handle [open $out/eco_after.rpt w]
+set handle [open $out/${report}_after.rpt w]
 puts $handle "After the ECO:\n$after"
 close $handle
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/eco_after_worst.rpt
-report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/eco_after_hold.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $out/${report}_after_worst.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} > $out/${report}_after_hold.rpt
 puts "eco_check: setup $setup ps, hold $hold ps, $electrical slew or capacitance violations"

@@ -4,16 +4,16 @@ set build $::env(TOP_BUILD)
 read_db $build/5_1_grt.odb
 set_thread_count $::env(TOP_ROUTE_THREADS)
 
-# Route M2 to M7, pins on M1 reached from M2
+# Route M2 to M7, pins on M1 reached from M2 (the layers come from
+# set_routing_layers; the router's own layer options are deprecated)
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $build/reports/5_2_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 
-# Stop on a violation left by the router
+# Keep the routed database, then stop on a violation left by the router
+write_db $build/5_route.odb
 set count 0
 if {[file exists $build/reports/5_2_route_drc.rpt]} {
     set handle [open $build/reports/5_2_route_drc.rpt]
@@ -21,7 +21,6 @@ if {[file exists $build/reports/5_2_route_drc.rpt]} {
     close $handle
 }
 puts "detail_route: $count violations"
-write_db $build/5_route.odb
 if {$count > 0} {
     error "detailed route left $count violations, see $build/reports/5_2_route_drc.rpt"
 }

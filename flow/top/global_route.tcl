@@ -59,10 +59,9 @@ report_design_area
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout cap slew} > $build/reports/5_1_grt_worst.rpt
 report_checks -path_delay min -scenes ff -group_path_count 3 -fields {fanout cap slew} > $build/reports/5_1_grt_hold.rpt
 
-# Stop when setup is far from met
+# Keep the result, then stop when setup is far from met; make commits no stamp then
+write_db $build/5_1_grt.odb
 set worst [sta::worst_slack -max -scene ss]
 if {$worst < -$::env(TOP_GRT_SETUP_LIMIT)} {
     error "global route: setup slack $worst ps, more than $::env(TOP_GRT_SETUP_LIMIT) ps short"
 }
-
-write_db $build/5_1_grt.odb
