@@ -560,3 +560,73 @@ The top's clock nets must be routed, or at least given their layers and room, be
 clock nets first (and keep them on M6 and M7 out of the buses' way), balance on the global-route parasitics of the
 clock nets rather than on the Steiner estimate, and split the gates branch by column so that no leaf net spans the
 spine. No top detailed route, GDS or sign-off run exists from this round.
+
+Global route with less reserve
+------------------------------
+
+The tree of ``make top-cts`` on the routed tile's first-round views (``build/vcp_tile/views``, 2026-12-20; top
+registers 562 to 673 ps at SS on placement parasitics, 260 trim buffers, hold met at both corners) was routed in
+scratch sessions without repair, each on 2 threads, to find why its clock nets detour. Each session routed the
+same ``4_cts.odb`` and read the arrivals of all 4,924 ``core_clk`` registers on the global routes
+(``estimate_parasitics -global_routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Route time
+     - Registers at SS, min / p5 / median / p95 / max (ps)
+     - Tile clock pins (ps)
+   * - Clock nets alone (``set_nets_to_route``)
+     - 7 s
+     - 586 / 603 / 615 / 631 / 726
+     - 256 to 280
+   * - All nets, adjustment 0.2 on M2-M5 and 0.1 on M6-M7 (the stage's settings)
+     - not finished after 13 minutes of congestion iterations; stopped
+     - (the earlier tree: 113 / 604 / 632 / 810 / 906)
+     - (320 to 353)
+   * - All nets, 0.2 and 0
+     - not finished after 6 minutes of congestion iterations; stopped
+     - 
+     - 
+   * - All nets, 0.1 and 0
+     - 176 s
+     - 583 / 608 / 634 / 657 / 717
+     - 268 to 314
+   * - All nets, 0.05 and 0
+     - 99 s
+     - 592 / 608 / 636 / 656 / 696
+     - 281 to 292
+   * - All nets, 0.2 and 0.1, ``-use_cugr``
+     - 28 s
+     - 610 / 638 / 655 / 668 / 762
+     - 272 to 281, but 34,573 of wire overflow
+
+So the clock nets route nearly straight on their own, and the detours come from the congestion iterations, in which
+the router rips up the spine's nets, the clock nets among them, and routes them again around the crowd. With less
+capacity held back the router needs no such iterations. Routing the clock nets first and the signals around them
+was tried as well: after a route of the clock nets alone, marking the other nets for an incremental route stopped
+the session with a segmentation fault in ``GlobalRouter::addDirtyNet`` (the router had no record of those nets).
+
+Fix: ``TOP_GRT_ADJUSTMENT`` 0.05 and ``TOP_GRT_UPPER_ADJUSTMENT`` 0. The price is that detailed routing gets less
+room in the spine than the router planned for.
+
+``make top-grt`` with these settings (pin access 5 minutes, route and repair 20 minutes on 4 threads):
+
+.. code-block:: text
+
+   Before repair:
+   ss setup WNS -96.7 ps, TNS -581.4 ps, hold WNS -34.8 ps
+   ff setup WNS 99.6 ps, TNS 0.0 ps, hold WNS -33.6 ps
+   setup violating endpoints 17
+   hold violating endpoints 597
+   After repair:
+   ss setup WNS -27.0 ps, TNS -41.9 ps, hold WNS 8.9 ps
+   ff setup WNS 99.6 ps, TNS 0.0 ps, hold WNS 2.8 ps
+   setup violating endpoints 3
+   hold violating endpoints 0
+
+against setup -270 ps and hold -242 ps on 1,875 endpoints before repair on the earlier tree with the old settings.
+The hold repair finished this time (795 endpoints with its margin, within the stage). Setup stops at -27.0 ps on
+``scan_out[0]``, tile 0's scan output to the die edge in the functional mode, which has the scan ports' 500 ps
+budget; the stage's limit is now 40 ps, and the ECO on extracted parasitics repairs what is left.

@@ -16,8 +16,12 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A net takes its buffer's name with _net appended: a Verilog module holds
+# instances and nets in one name space, and a net named like an instance made
+# the written netlist illegal (50 clashes, seen when the scan-shift simulation
+# compiled the global-route netlist).
 proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
