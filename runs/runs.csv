@@ -31,3 +31,4 @@ vcp_tile_signoff,2026-12-20,521c6af,vcp_tile,signoff,-0.00967,-0.02717,-0.00992,
 vcp_top_cts_trimmed,2026-12-20,6bb0898,vcp_top,cts,-0.0041,-0.0041,0.0050,,,77071,76,,trimmed tree on interim tile views; 261 trim buffers; top registers 544-666 ps and tile registers 532-611 ps at SS (placement parasitics); 1737 hold buffers
 vcp_top_grt_trimmed,2026-12-20,6bb0898,vcp_top,global_route,-0.2700,-11.4799,-0.2424,0,,,76,,before repair; clock nets detour on the global routes (source_data[510] clock 589 -> 906 ps); hold repair at 1875 endpoints stopped after 30 min
 vcp_top_grt,2026-12-20,14b3c21,vcp_top,global_route,-0.0270,-0.0419,0.0028,0,,,76,,tile first-round views; adjustment 0.05 on M2-M5 and 0 on M6-M7; setup -96.7 ps and hold -34.8 ps (597 endpoints) before repair; scan_out[0] left
+vcp_tile_eco2_stopped,2026-12-20,14b3c21,vcp_tile,eco,,,,,5349,,,,second round with clock tree edits; 47 slew 1 setup and 63 hold buffers; 1001 nets; DRT-1231 on a scan input stopped the first attempt; retry freed 95 nets; stopped in its second attempt's third pass for the top's route

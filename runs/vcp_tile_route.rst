@@ -477,3 +477,49 @@ A second round meets setup (+2.8 ps) and functional hold (+4.7 ps) on its own ex
 threads. Four slew misses stay (``_31813_/A`` 349.8 ps, ``permute_vector_b[76]/D`` 343.6 ps, the input buffer
 ``input11184/A`` 336.4 ps, ``_55392_/Y`` 333.0 ps): ``repair_design`` reads them as mended on its estimate. They need
 their drivers sized or moved by name, and the shift mode's hold is still outside the stage.
+
+Second ECO round with clock tree edits (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make flow now runs the ECO in two rounds (``make tile-eco1``, output ``7_eco1``; ``make tile-eco``, output
+``final``). The second round reads the first one's extraction, applies the tile's clock tree edits
+(``flow/tile/eco_clock.tcl``, procedures in ``flow/common/clock_edits.tcl``) and repairs with a 20% slew margin; its
+result is checked in the functional and the shift mode. The first round's database and extraction are those of the
+run above: the script changes since then (names of the input, output and reports, the optional edits and margin, and
+the router's retry) leave a round that has no edits and no router stop as it was, so ``build/vcp_tile/7_eco.stamp``
+was written for them by hand instead of routing the round again for 1 h 32 min. A clean build routes it again.
+
+The edits, each from a figure of the routed tile (SS arrivals and TT slews on the first round's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Reason
+   * - Leaves 6 and 7 of ``intake_clk_regs`` get a ``BUFx12f`` of their own (``eco_clock_intake``) on the branch's
+       root net, beside them
+     - their registers came 75 ps after the port registers' mean (limit 55.6 ps): both leaves hang 20 to 30 um from
+       ``clkbuf_1_1__f_intake_clk_regs``, whose net reached their inputs 41 ps after its driver (15 ps for leaves 4
+       and 5 beside it)
+   * - ``clkbuf_2_2_0_pipe_clk_regs`` and its balancing load move beside their nine registers
+     - the driver stood 65 um east of the pipeline's valid flags and ``in_credit``, which saw 188 ps of clock slew at
+       TT (limit 60 ps)
+   * - ``clknet_leaf_0_execute1_clk`` and ``clknet_leaf_1_permute_clk`` each get a second driver for their farther
+       13 registers
+     - 104 ps and 63 ps of clock slew at TT
+
+On placement estimates for the changed nets (renamed, so that the old extraction no longer applies to them) the
+intake register ``u_queue.arrival_data[105]`` moved from 432.6 to 355.9 ps and ``in_credit`` from 409.1 to 332.1
+ps at SS; the estimate reads the unchanged tile 20 to 57 ps earlier than the extraction, so these are not the
+routed figures. The repairs then inserted 47 buffers for 72 slew misses within the margin, 1 setup buffer and 63
+hold buffers (hold read -25.7 ps after the edits), and 1,001 nets were to be routed again.
+
+The first attempt of the router stopped in its third pass (7,283 and 1,480 markers after the first two) on
+``[ERROR DRT-1231] Pin u_regfile.g_vector\[6\].g_element\[2\].element\[12\]$_DFF_P_/SI does not have access point``.
+The error that the script caught named only ``DRT-1231``, so its retry found no pin and the stage stopped. The
+retry now reads the router's messages, frees the wires of the named cell and of every cell within 1 um, and marks
+those nets for the global router (tried first on the kit's gcd example: 20 freed nets routed again, none left
+without wires). On the tile it freed 95 more nets; the second attempt had 16,849 and 5,349 markers after its first
+two passes, on a machine shared with the top's detailed route, when it was stopped at 23:00 to give the top's route
+the cores and keep the top on the views of one tile. So the tile that the top and sign-off read is still the first
+round's (``final.*`` of the run above), and the second round is to run again.

@@ -30,8 +30,9 @@ scan-shift-tile:
 	$(PYTHON) scripts/scan_shift/scan_shift.py --top vcp_tile --work $(SCAN_SHIFT_WORK)/vcp_tile \
 	  --odb $(SCAN_TILE_DB) --chains $(SCAN_TILE_CHAINS) --timeout $(SCAN_SHIFT_TIMEOUT)
 
-# The top runs on the tile's own netlist, and the macros on their behavioural models
+# The top runs on the tile's own netlist, and the macros on their behavioural models. The top's
+# chains pass through the tiles' chains, whose lengths come from the tile's records.
 scan-shift-top:
 	$(PYTHON) scripts/scan_shift/scan_shift.py --top vcp_top --work $(SCAN_SHIFT_WORK)/vcp_top \
-	  --odb $(SCAN_TOP_DB) --odb $(SCAN_TILE_DB) --chains $(SCAN_TOP_CHAINS) \
+	  --odb $(SCAN_TOP_DB) --odb $(SCAN_TILE_DB) --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) \
 	  --model sim/fakeregfile_64x64.v --model sim/fakeregfile_128x64.v --timeout $(SCAN_SHIFT_TIMEOUT)

@@ -104,8 +104,30 @@ def port_bit(name):
     return match.group(1), int(match.group(2)) if match.group(2) is not None else None
 
 
-def read_chains(records, ports, scan_in, scan_out):
-    # Chains by scan input bit, with the expected length and polarity where a record gives them
+def read_tile_chains(records):
+    # Chain records of a hardened block, by chain number: length and polarity of each
+    tile_chains = {}
+    for record in records:
+        try:
+            entries = json.loads(record.read_text())
+        except (OSError, ValueError) as problem:
+            raise CheckError(f"cannot read {record}: {problem}")
+        if not isinstance(entries, list):
+            raise CheckError(f"{record} is not a list of chains")
+        for entry in entries:
+            number = entry.get("chain")
+            length = entry.get("length")
+            if not isinstance(number, int) or not isinstance(length, int) or length < 1:
+                raise CheckError(f"{record}: a chain without its number or length")
+            inverted = entry.get("inverted")
+            tile_chains[number] = (length, bool(inverted) if inverted is not None else length % 2 == 1)
+    return tile_chains
+
+
+def read_chains(records, ports, scan_in, scan_out, tile_chains=None):
+    # Chains by scan input bit, with the expected length and polarity where a record gives them.
+    # A chain that passes through a hardened block's chain (the record names the block's instance
+    # and chain) is as long as its own flops and the block's chain together.
     chains = {}
     for bit in range(ports[scan_in][1]):
         chains[bit] = {"in": f"{scan_in}[{bit}]", "out": f"{scan_out}[{bit}]", "length": None, "inverted": None}
@@ -126,9 +148,21 @@ def read_chains(records, ports, scan_in, scan_out):
             length = entry.get("length", len(entry.get("flops", [])) or None)
             if not isinstance(length, int) or length < 1:
                 raise CheckError(f"{record}: chain {entry.get('scan_in')} has no length")
-            chains[bit]["length"] = length
             inverted = entry.get("inverted")
-            chains[bit]["inverted"] = bool(inverted) if inverted is not None else length % 2 == 1
+            inverted = bool(inverted) if inverted is not None else length % 2 == 1
+            if entry.get("tile"):
+                if not tile_chains:
+                    raise CheckError(f"{record}: chain {entry.get('scan_in')} passes {entry['tile']}, "
+                                     "whose chain records are not given (--tile-chains)")
+                number = entry.get("tile_chain")
+                if number not in tile_chains:
+                    raise CheckError(f"{record}: chain {entry.get('scan_in')} passes chain {number} of "
+                                     f"{entry['tile']}, which the tile's records do not hold")
+                tile_length, tile_inverted = tile_chains[number]
+                length += tile_length
+                inverted = inverted != tile_inverted
+            chains[bit]["length"] = length
+            chains[bit]["inverted"] = inverted
     return chains
 
 
@@ -218,6 +252,8 @@ def main():
     parser.add_argument("--odb", action="append", default=[], help="OpenROAD database to write a netlist from")
     parser.add_argument("--model", action="append", default=[], help="extra model, such as a macro, repeatable")
     parser.add_argument("--chains", action="append", default=[], help="chain record of the flow, repeatable")
+    parser.add_argument("--tile-chains", action="append", default=[],
+                        help="chain record of the hardened tile that chains pass through, repeatable")
     parser.add_argument("--detect", action="store_true", help="accept chains without a record, and report them")
     parser.add_argument("--longest", type=int, default=6000, help="longest chain searched when detecting")
     parser.add_argument("--scan-in", default="scan_in")
@@ -254,7 +290,7 @@ def run(options, work):
     models = [Path(m).absolute() for m in options.model]
     if not netlists and not databases:
         raise CheckError("no netlist or database given")
-    for path in netlists + databases + models + [Path(c) for c in options.chains]:
+    for path in netlists + databases + models + [Path(c) for c in options.chains + options.tile_chains]:
         if not path.is_file():
             raise CheckError(f"missing {path}")
     for database in databases:
@@ -266,7 +302,8 @@ def run(options, work):
     for name in (options.scan_in, options.scan_out):
         if name not in ports:
             raise CheckError(f"{options.top} has no port {name}")
-    chains = read_chains([Path(c) for c in options.chains], ports, options.scan_in, options.scan_out)
+    tile_chains = read_tile_chains([Path(c) for c in options.tile_chains])
+    chains = read_chains([Path(c) for c in options.chains], ports, options.scan_in, options.scan_out, tile_chains)
     unknown = [c["in"] for c in chains.values() if c["length"] is None]
     if unknown and not options.detect:
         raise CheckError(f"no record for {', '.join(unknown)} (give --chains, or --detect)")

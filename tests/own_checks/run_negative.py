@@ -54,6 +54,11 @@ def cases(work):
           "--tile-out", f"{CASES}/power_ratio/no_clock_tree/tile", "--sdc", f"{CASES}/power_ratio/no_clock_tree/func.sdc",
           "--tiles", "u_tile_0", "--work", str(work / "power_no_clock_tree"), "--threads", "1"],
          2, "above the 320 ps that the power tables reach"),
+        ("scan_shift, a chain through a tile without the tile's records",
+         [python, "scripts/scan_shift/scan_shift.py", "--top", "small_top",
+          "--netlist", f"{CASES}/scan_shift/small_top.v", "--chains", f"{CASES}/scan_shift/chains_through_tile.json",
+          "--work", str(work / "scan_shift_no_tile")],
+         1, "whose chain records are not given"),
     ]
 
 
