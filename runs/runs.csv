@@ -32,3 +32,5 @@ vcp_top_cts_trimmed,2026-12-20,6bb0898,vcp_top,cts,-0.0041,-0.0041,0.0050,,,7707
 vcp_top_grt_trimmed,2026-12-20,6bb0898,vcp_top,global_route,-0.2700,-11.4799,-0.2424,0,,,76,,before repair; clock nets detour on the global routes (source_data[510] clock 589 -> 906 ps); hold repair at 1875 endpoints stopped after 30 min
 vcp_top_grt,2026-12-20,14b3c21,vcp_top,global_route,-0.0270,-0.0419,0.0028,0,,,76,,tile first-round views; adjustment 0.05 on M2-M5 and 0 on M6-M7; setup -96.7 ps and hold -34.8 ps (597 endpoints) before repair; scan_out[0] left
 vcp_tile_eco2_stopped,2026-12-20,14b3c21,vcp_tile,eco,,,,,5349,,,,second round with clock tree edits; 47 slew 1 setup and 63 hold buffers; 1001 nets; DRT-1231 on a scan input stopped the first attempt; retry freed 95 nets; stopped in its second attempt's third pass for the top's route
+vcp_top_cts_routed_views,2026-12-20,e624542,vcp_top,cts,0.0004,0.0,0.0050,,,,76,,routed tile's first-round views; top registers 562-673 ps and tile registers 520-657 ps at SS (placement parasitics); 260 trim buffers; shift hold -136.0 to +5.0 ps
+vcp_top_scan_shift_grt,2026-12-20,4ca1894,vcp_top,scan_shift,,,,,,,,,17 of 17 chains shift through the global-route netlist and the routed tile (2778 to 2780 cycles through tiles; 107 for the ring chain)

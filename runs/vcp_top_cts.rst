@@ -240,3 +240,33 @@ are still over the 100 ps and 600 ps limits, for two reasons read from the tree:
 
 These figures rest on placement parasitics and the interim views. The scan shift mode had -141.9 ps of hold before
 its own repair and +5.0 ps after it.
+
+Tree on the routed tile's views
+-------------------------------
+
+``make top-cts`` on 2026-12-20 (commit ``e624542``), now on the hand-off views of the routed tile
+(``build/vcp_tile/views`` of ``make tile-handoff``, first ECO round), from the floorplan on, since the tile's LEF had
+changed. Placement: SS setup +21.7 ps, hold at FF -54.8 ps on 1,242 endpoints before the tree (ideal clocks). The
+tree stage's log:
+
+.. code-block:: text
+
+   cts: tile insertion at SS 258.2 to 385.0 ps, balanced to 321.6 ps
+   cts: registers branch, 11 delay stages, -9.9 ps from its target
+   cts: gates branch, 5 delay stages, 6.3 ps from its target
+   cts: srams branch, 9 delay stages, 6.6 ps from its target
+   cts: 260 trim buffers
+   core_clk arrival at SS (ps)           pins      min    mean     max    skew
+   top registers                       4924    562.2   604.6   672.8   110.6
+   top registers, free clock            373    562.2   594.2   672.8   110.6
+   top registers, gated clock          4551    580.4   605.4   645.3    64.9
+   tile clock pins                        8    261.6   266.2   271.9    10.3
+   tile registers (pin + insertion)       8    519.8   587.8   656.8   137.1
+   SRAM clock pins                       36    527.4   540.4   548.6    21.1
+   ss setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 5.1 ps
+   ff setup WNS 129.5 ps, TNS 0.0 ps, hold WNS 5.0 ps
+
+The shift mode's hold went from -136.0 ps to +5.0 ps in its own repair. Across the hierarchy the tree spans 520 to
+673 ps on placement parasitics (153 ps; limits 100 ps and 600 ps): the free registers' latest leaf (40 to 75 ps late,
+see above) and the tile's own insertion spread of 127 ps are still the causes. On the global routes of this tree see
+``runs/vcp_top_route.rst`` (Global route with less reserve).

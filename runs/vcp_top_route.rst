@@ -630,3 +630,25 @@ against setup -270 ps and hold -242 ps on 1,875 endpoints before repair on the e
 The hold repair finished this time (795 endpoints with its margin, within the stage). Setup stops at -27.0 ps on
 ``scan_out[0]``, tile 0's scan output to the die edge in the functional mode, which has the scan ports' 500 ps
 budget; the stage's limit is now 40 ps, and the ECO on extracted parasitics repairs what is left.
+
+Scan shift through the global-route netlist
+-------------------------------------------
+
+``make scan-shift-top`` ran on a copy of ``5_1_grt.odb`` with its 50 clashing nets renamed (see the fill stage) and
+the routed tile's ``final.odb`` for all eight tiles, 2026-12-20 (commit ``4ca1894``). The first run, before
+``--tile-chains``, shifted 580 cycles and failed 16 of 17 chains with every sample unknown, because each top chain
+passes a tile chain of 2,471 or 2,472 flops that the top's record did not count. With the tile's records:
+
+.. code-block:: text
+
+   scan_shift: vcp_top: 17 chains, longest 2780 flops
+   scan_shift: chain 0 scan_in[0] to scan_out[0]: out after 2780 cycles, true, as recorded: ok
+   scan_shift: chain 1 scan_in[1] to scan_out[1]: out after 2779 cycles, inverted, as recorded: ok
+   ...
+   scan_shift: chain 15 scan_in[15] to scan_out[15]: out after 2778 cycles, true, as recorded: ok
+   scan_shift: chain 16 scan_in[16] to scan_out[16]: out after 107 cycles, inverted, as recorded: ok
+   SCAN SHIFT PASS 17 chains
+
+Icarus took about 48 minutes for the 3,052 cycles of the eight tiles' gate-level netlists. The global-route
+netlist differs from a final one by the detailed route's and an ECO's changes only, which keep the chains; the run
+on the final top is still to come.
