@@ -652,3 +652,57 @@ passes a tile chain of 2,471 or 2,472 flops that the top's record did not count.
 Icarus took about 48 minutes for the 3,052 cycles of the eight tiles' gate-level netlists. The global-route
 netlist differs from a final one by the detailed route's and an ECO's changes only, which keep the chains; the run
 on the final top is still to come.
+
+Detailed route on the new global route (not finished)
+-----------------------------------------------------
+
+``make top-route`` started on 2026-12-20 at 21:19 on 8 threads (the tile's second ECO round shared the machine until
+23:00). After each pass the router reported:
+
+.. code-block:: text
+
+   markers after passes 1 to 15: 37531, 17796, 15705, 6915, 4701, 3461, 2760, 2095, 1674, 1241, 685, 455, 429, 397, 316
+
+The first passes fell fast, then the rate slowed to a few percent a pass, and the passes grew longer (the 13th optimization
+iteration, the 14th pass, took 20 minutes of wall time for 57 minutes of processor time: a few hard regions kept
+the other threads idle). The markers after it, by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      5      0      6      0
+   EOL                  0     29      0      8      0      6      0      0
+   Metal Spacing        1     11      0     28      0      3      0      0
+   Short                0     82      1     17      0     11      0      2
+   eolKeepOut           0    126      0     28      0     33      0      0
+
+Two thirds of them are on M2, the pin-access layer, where the global route now held back only 5% of the capacity
+(the tile's route, which converged in 16 passes, holds back 60% on M2 and 40% on M3). So the change that cured the
+clock detours took the room that pin access needs. The route was still running when this record was written, so the
+top has no routed database, GDS or sign-off run from this round.
+
+Two global-route probes (scratch sessions on the same tree, no repair, 2 threads) split the reserve by layer, more
+on M2 and M3 for pin access and little on the clock layers M4 to M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Route time, overflow
+     - Registers at SS, min / p5 / median / p95 / max (ps)
+     - Tile clock pins (ps)
+   * - M2 0.3, M3 0.2, M4 and M5 0.05, M6 and M7 0
+     - 266 s, none
+     - 603 / 618 / 643 / 686 / 734
+     - 278 to 291
+   * - M2 0.4, M3 0.3, M4 0.1, M5 0.05, M6 and M7 0
+     - 379 s, none
+     - 619 / 636 / 654 / 691 / 753
+     - 284 to 333
+   * - (stage: all 0.05, M6 and M7 0)
+     - 99 s, none
+     - 592 / 608 / 636 / 656 / 696
+     - 281 to 292
+
+The first split keeps the clock spread within 30 ps of the stage's at the p95 and gives M2 six times the reserve; it
+is the candidate for the next route, judged at global route by its detailed route's first passes.

@@ -26,17 +26,18 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Tile setup and hold after the clock tree | no negative slack | setup +3.7 ps, hold +2.7 ps (placement parasitics) | `runs/vcp_tile_cts.rst` | `bd1b5ce` |
 | Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
 | Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
-| Top setup and hold at global route, on its clock tree | no negative slack | setup -114.8 ps at SS, hold -39.7 ps at FF (interim tile views) | `runs/vcp_top_route.rst` | `04a43d0` |
-| Top hold at global route, trimmed tree, before repair | no negative slack | -242.4 ps at FF on 1,875 endpoints (clock nets detour); run stopped | `runs/vcp_top_route.rst` | `6bb0898` |
+| Top setup and hold at global route, on the routed tile's views | no negative slack | before repair setup -96.7 ps, hold -34.8 ps at SS and -33.6 ps at FF (597 endpoints); after repair setup -27.0 ps (`scan_out[0]`), hold +8.9 ps at SS and +2.8 ps at FF | `make top-grt`, `runs/vcp_top_route.rst` | `14b3c21` |
+| Top detailed route | no marker | not finished: 316 markers after 15 passes (8 threads, 3 h), two thirds on M2, where the global route now holds back 5%; still running at this commit | `make top-route`, `runs/vcp_top_route.rst` | `14b3c21` |
 | Tile detailed route | no marker | 0 markers after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, after the ECO | no negative slack | setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `b27bd85` |
 | Setup at SS, hold at SS and FF, routed | no negative slack | not yet run | | |
 | core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps (tree stage); 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `1b5d9c8`; `b27bd85` |
-| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | not yet measured on a routed design; the top's trimmed tree on interim views gives 134 ps and 666 ps on placement parasitics | `runs/vcp_top_cts.rst` | `6bb0898` |
-| SLVT share | at most 32% a level | tile 7.65% (routed, sign-off netlist); top 1.2% (placed database) | `scripts/vt_share.py` | `b27bd85`; `cece3c3` |
+| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | not yet measured on a routed design; the top's tree on the routed tile's views gives 520 to 673 ps at SS across the hierarchy on placement parasitics, and its top registers read 592 to 696 ps on global routes | `runs/vcp_top_cts.rst`, `runs/vcp_top_route.rst` | `e624542`, `14b3c21` |
+| SLVT share | at most 32% a level | tile 7.65% (routed, sign-off netlist); top 1.16% (375 of 32,269 cells, global-route netlist) | `scripts/vt_share.py` | `b27bd85`; `4ca1894` |
 | Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
+| Top scan shift | every chain | 17 chains shift through the top's global-route netlist with the routed tile (2,778 to 2,780 cycles through the tiles) | `make scan-shift-top` on the global-route database, `runs/vcp_top_route.rst` | `4ca1894` |
 | Idle over full-load power | at most 15% | 7.46% before the top's new clock gates (placed netlists, ideal 50 ps clocks, TT, an estimate) | `make power-ratio OWN_POWER_ARGS="--ideal-clock-slew 50"` | `76e1d57` |
 | Static IR drop | 1.0% tile, 2.0% top | not yet run | | |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
@@ -70,16 +71,18 @@ both levels, and the mutant check passes), constraints for both modes at both le
 at both levels, a top global route without overflow on ideal clocks, and the tile to GDS: detailed route with no
 marker, fill, one ECO round, GDS and hand-off views (`make tile-handoff`).
 
-Open: the tile's sign-off run ends SIGNOFF FAIL on three checks, each listed in `signoff/pending`: setup at SS
-(-9.7 ps after one ECO round), hold in the shift mode at FF (-9.9 ps on 19 intake registers), port-register skew (the
+Open: the tile's sign-off run ends SIGNOFF FAIL on three checks, each listed in `signoff/pending`: setup at SS (-9.7
+ps after one ECO round), hold in the shift mode at FF (-9.9 ps on 19 intake registers), port-register skew (the
 intake branch up to 74.8 ps after the mean, against 55.6 ps), 37 slow clock pins at TT, and 5 pins over the slew
-limit (`runs/vcp_tile_signoff.rst`). At the top, the trimmed clock tree balances on placement parasitics, but on
-global routes its clock nets detour and hold at FF reads -242 ps, so the top has no detailed route, GDS or sign-off
-run yet (`runs/vcp_top_route.rst`). The skew and insertion limits across the hierarchy are not met on any
-measurement so far: the routed tile's own insertion is 258 to 385 ps at SS. The project's own scripts for flat
-timing, skew and insertion and idle power need the routed top; their rows in `signoff/pending` are estimates. The
-bench takes 42 to 53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not
-signed off.
+limit (`runs/vcp_tile_signoff.rst`). The flow's second ECO round, with clock tree edits for the skew and the slow
+clock pins, has not yet run to its end (`runs/vcp_tile_route.rst`, Second ECO round with clock tree edits). The top
+routes globally without overflow and meets hold on its global routes (`runs/vcp_top_route.rst`); its detailed route
+on those settings had not converged (316 markers after 15 passes, mostly on M2), so the top has no routed database,
+GDS or sign-off run yet, and the candidate for the next route holds more back on M2 and M3 only. The skew and
+insertion limits across the hierarchy are not met on any measurement so far: the routed tile's own insertion is 258
+to 385 ps at SS. The project's own scripts for flat timing, skew and insertion and idle power need the routed top;
+their rows in `signoff/pending` are estimates. The bench takes 42 to 53 s on a loaded machine, over the 40 s that
+the sign-off command advises. The design is not signed off.
 
 ## Tools
 
