@@ -34,4 +34,5 @@ vcp_top_grt,2026-12-20,14b3c21,vcp_top,global_route,-0.0270,-0.0419,0.0028,0,,,7
 vcp_tile_eco2_stopped,2026-12-20,14b3c21,vcp_tile,eco,,,,,5349,,,,second round with clock tree edits; 47 slew 1 setup and 63 hold buffers; 1001 nets; DRT-1231 on a scan input stopped the first attempt; retry freed 95 nets; stopped in its second attempt's third pass for the top's route
 vcp_top_cts_routed_views,2026-12-20,e624542,vcp_top,cts,0.0004,0.0,0.0050,,,,76,,routed tile's first-round views; top registers 562-673 ps and tile registers 520-657 ps at SS (placement parasitics); 260 trim buffers; shift hold -136.0 to +5.0 ps
 vcp_top_scan_shift_grt,2026-12-20,4ca1894,vcp_top,scan_shift,,,,,,,,,17 of 17 chains shift through the global-route netlist and the routed tile (2778 to 2780 cycles through tiles; 107 for the ring chain)
-vcp_top_route_unfinished,2026-12-21,14b3c21,vcp_top,detail_route,,,,,397,,,,8 threads; markers 37531 to 397 in 13 passes (3 h); two thirds on M2 where the global route held back 5%; still running at landing
+vcp_top_route_unfinished,2026-12-21,14b3c21,vcp_top,detail_route,,,,,278,,,,8 threads; markers 37531 to 278 in 16 passes (4 h); two thirds on M2 where the global route held back 5%; still running at landing
+vcp_top_route_split_probe,2026-12-21,2846add,vcp_top,detail_route,,,,0,9780,,,,scratch: global route with M2 0.3 M3 0.2 M4-M5 0.05 M6-M7 0 from 4_cts.odb without repair; detailed route 3 passes on 6 threads: 26800 11087 9780 against 37531 17796 15705

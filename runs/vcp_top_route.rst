@@ -661,7 +661,7 @@ Detailed route on the new global route (not finished)
 
 .. code-block:: text
 
-   markers after passes 1 to 15: 37531, 17796, 15705, 6915, 4701, 3461, 2760, 2095, 1674, 1241, 685, 455, 429, 397, 316
+   markers after passes 1 to 16: 37531, 17796, 15705, 6915, 4701, 3461, 2760, 2095, 1674, 1241, 685, 455, 429, 397, 316, 278
 
 The first passes fell fast, then the rate slowed to a few percent a pass, and the passes grew longer (the 13th optimization
 iteration, the 14th pass, took 20 minutes of wall time for 57 minutes of processor time: a few hard regions kept
@@ -704,5 +704,26 @@ on M2 and M3 for pin access and little on the clock layers M4 to M7:
      - 592 / 608 / 636 / 656 / 696
      - 281 to 292
 
-The first split keeps the clock spread within 30 ps of the stage's at the p95 and gives M2 six times the reserve; it
-is the candidate for the next route, judged at global route by its detailed route's first passes.
+The first split keeps the clock spread within 30 ps of the stage's at the p95 and gives M2 six times the reserve. A
+third scratch session routed it (pin access, global route without repair, then ``detailed_route -droute_end_iter 3``
+on 6 threads, from ``4_cts.odb``) to compare its first passes with the stage's route, which started from the repaired
+``5_1_grt.odb`` on 8 threads, so the two differ by the global-route repair's cells as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers after pass
+     - 1
+     - 2
+     - 3
+   * - Stage (all 0.05, M6 and M7 0)
+     - 37,531
+     - 17,796 (8,544 of them ``eolKeepOut``, 5,122 on M2)
+     - 15,705
+   * - Split (M2 0.3, M3 0.2, M4 and M5 0.05, M6 and M7 0)
+     - 26,800
+     - 11,087 (no ``eolKeepOut``; 1,255 shorts on M2 against 2,525)
+     - 9,780
+
+With pin access run first, the split's clock registers read 600 / 631 / 647 / 691 / 743 ps (min, p5, median, p95,
+max). The split is the candidate for the next route; it is not yet in the flow.

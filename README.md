@@ -27,7 +27,7 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
 | Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
 | Top setup and hold at global route, on the routed tile's views | no negative slack | before repair setup -96.7 ps, hold -34.8 ps at SS and -33.6 ps at FF (597 endpoints); after repair setup -27.0 ps (`scan_out[0]`), hold +8.9 ps at SS and +2.8 ps at FF | `make top-grt`, `runs/vcp_top_route.rst` | `14b3c21` |
-| Top detailed route | no marker | not finished: 316 markers after 15 passes (8 threads, 3 h), two thirds on M2, where the global route now holds back 5%; still running at this commit | `make top-route`, `runs/vcp_top_route.rst` | `14b3c21` |
+| Top detailed route | no marker | not finished: 278 markers after 16 passes (8 threads, 4 h), two thirds on M2, where the global route now holds back 5%; still running at this commit | `make top-route`, `runs/vcp_top_route.rst` | `14b3c21` |
 | Tile detailed route | no marker | 0 markers after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, after the ECO | no negative slack | setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `b27bd85` |
@@ -77,7 +77,7 @@ intake branch up to 74.8 ps after the mean, against 55.6 ps), 37 slow clock pins
 limit (`runs/vcp_tile_signoff.rst`). The flow's second ECO round, with clock tree edits for the skew and the slow
 clock pins, has not yet run to its end (`runs/vcp_tile_route.rst`, Second ECO round with clock tree edits). The top
 routes globally without overflow and meets hold on its global routes (`runs/vcp_top_route.rst`); its detailed route
-on those settings had not converged (316 markers after 15 passes, mostly on M2), so the top has no routed database,
+on those settings had not converged (278 markers after 16 passes, mostly on M2), so the top has no routed database,
 GDS or sign-off run yet, and the candidate for the next route holds more back on M2 and M3 only. The skew and
 insertion limits across the hierarchy are not met on any measurement so far: the routed tile's own insertion is 258
 to 385 ps at SS. The project's own scripts for flat timing, skew and insertion and idle power need the routed top;
