@@ -120,8 +120,13 @@ TOP_HOLD_MARGIN := 5
 # guides; the top registers' clock at SS spread to 604-906 ps, p5 to max). With 0.05 and 0 the same tree
 # routed without overflow in 99 s, and its registers read 592-696 ps (p5 608, p95 656); the clock nets
 # routed alone read 586-726 ps (p5 603, p95 631). Runs of 2026-12-20, runs/vcp_top_route.rst.
+# That route's detailed route then slowed on M2 (278 markers after 16 passes, two thirds on M2, the pin-access
+# layer). Pin access gets its reserve back on M2 and M3 alone: a scratch route with 0.3 and 0.2 there kept the clock
+# registers at 603-734 ps (p95 686) and had 26,800, 11,087 and 9,780 markers after its first three detailed passes,
+# against 37,531, 17,796 and 15,705 (runs/vcp_top_route.rst, Detailed route on the new global route).
 TOP_GRT_ADJUSTMENT := 0.05
 TOP_GRT_UPPER_ADJUSTMENT := 0.0
+TOP_GRT_PIN_ADJUSTMENT := M2 0.3 M3 0.2
 # The setup repair on global routes left scan_out[0] at -27.0 ps (its functional-mode budget, from a tile's
 # scan output across the die); the routed database's ECO repairs it on extracted parasitics.
 TOP_GRT_SETUP_LIMIT := 40
@@ -146,7 +151,7 @@ TOP_LATE_ENV = $(TOP_ENV) LIBS_SS="$(call mended,$(LIBS_SS))" LIBS_FF="$(call me
 	TOP_CTS_LATE_ALLOWANCE=$(TOP_CTS_LATE_ALLOWANCE) TOP_SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
 	TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_UPPER_ADJUSTMENT=$(TOP_GRT_UPPER_ADJUSTMENT) \
-	TOP_GRT_SETUP_LIMIT=$(TOP_GRT_SETUP_LIMIT) \
+	TOP_GRT_PIN_ADJUSTMENT="$(TOP_GRT_PIN_ADJUSTMENT)" TOP_GRT_SETUP_LIMIT=$(TOP_GRT_SETUP_LIMIT) \
 	TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 TOP_LATE_INPUTS = $(TOP_SDC) constraints/vcp_top.shift.sdc $(TOP_TILE_VIEWS)/vcp_tile_ss.lib \
 	$(TOP_TILE_VIEWS)/vcp_tile_ff.lib $(TOP_GATE_LIBS) $(TOP_FLOW)/libs.tcl flow/common/platform.mk flow/common/checks.tcl
@@ -182,7 +187,7 @@ top-cts: top-place top-liberty
 
 # Global route, with a last repair on its parasitics
 TOP_GRT_STAMP = $(TOP_BUILD)/5_1_grt.stamp \
-  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_SETUP_LIMIT) $(TOP_HOLD_MARGIN)" \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_GRT_SETUP_LIMIT) $(TOP_HOLD_MARGIN)" \
   --output $(TOP_BUILD)/5_1_grt.odb \
   $(TOP_BUILD)/4_cts.odb $(TOP_LATE_INPUTS) $(TOP_FLOW)/global_route.tcl
 
@@ -202,7 +207,7 @@ top-grt-probe: top-place
 	@echo "route: global route of $(TOP_PROBE_INPUT)"
 	@$(TOP_ENV) TOP_PROBE_INPUT=$(TOP_PROBE_INPUT) TOP_PROBE_NAME=$(TOP_PROBE_NAME) \
 	  TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_UPPER_ADJUSTMENT=$(TOP_GRT_UPPER_ADJUSTMENT) \
-	  TOP_PROBE_ITERATIONS=$(TOP_PROBE_ITERATIONS) \
+	  TOP_GRT_PIN_ADJUSTMENT="$(TOP_GRT_PIN_ADJUSTMENT)" TOP_PROBE_ITERATIONS=$(TOP_PROBE_ITERATIONS) \
 	  $(call openroad_tcl,$(TOP_FLOW)/grt_probe.tcl,$(TOP_BUILD)/logs/5_0_$(TOP_PROBE_NAME).log)
 	@sed -n '/^Layer  *Resource/,/^Total/p' $(TOP_BUILD)/logs/5_0_$(TOP_PROBE_NAME).log
 	@cat $(TOP_BUILD)/reports/5_0_$(TOP_PROBE_NAME).rpt
@@ -236,11 +241,11 @@ top-fill: top-route
 # Parasitics are extracted in sessions of their own, before and after the repairs.
 TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
-  ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT)" \
+  ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_FREE_PORTS="scan_en test_mode"
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
-  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
   $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) flow/common/eco.tcl flow/common/eco_extract.tcl \
   flow/common/eco_report.tcl flow/common/eco_check.tcl

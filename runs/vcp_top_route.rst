@@ -726,4 +726,5 @@ on 6 threads, from ``4_cts.odb``) to compare its first passes with the stage's r
      - 9,780
 
 With pin access run first, the split's clock registers read 600 / 631 / 647 / 691 / 743 ps (min, p5, median, p95,
-max). The split is the candidate for the next route; it is not yet in the flow.
+max). The flow now holds the split (``TOP_GRT_PIN_ADJUSTMENT`` in ``flow/top.mk``, over the 0.05 of M2 to M5); the
+stage has not run with it yet.

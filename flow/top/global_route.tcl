@@ -13,6 +13,10 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 $::env(TOP_GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M6-M7 $::env(TOP_GRT_UPPER_ADJUSTMENT)
+# Pin access keeps more on M2 and M3 (layer and value pairs, over the value above)
+foreach {layer value} $::env(TOP_GRT_PIN_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $value
+}
 
 # Route, and stop on overflow
 pin_access

@@ -78,11 +78,11 @@ limit (`runs/vcp_tile_signoff.rst`). The flow's second ECO round, with clock tre
 clock pins, has not yet run to its end (`runs/vcp_tile_route.rst`, Second ECO round with clock tree edits). The top
 routes globally without overflow and meets hold on its global routes (`runs/vcp_top_route.rst`); its detailed route
 on those settings had not converged (278 markers after 16 passes, mostly on M2), so the top has no routed database,
-GDS or sign-off run yet, and the candidate for the next route holds more back on M2 and M3 only. The skew and
-insertion limits across the hierarchy are not met on any measurement so far: the routed tile's own insertion is 258
-to 385 ps at SS. The project's own scripts for flat timing, skew and insertion and idle power need the routed top;
-their rows in `signoff/pending` are estimates. The bench takes 42 to 53 s on a loaded machine, over the 40 s that
-the sign-off command advises. The design is not signed off.
+GDS or sign-off run yet, and the flow now holds more back on M2 and M3 only, which a scratch route showed to clear
+faster (not yet run as a stage). The skew and insertion limits across the hierarchy are not met on any measurement
+so far: the routed tile's own insertion is 258 to 385 ps at SS. The project's own scripts for flat timing, skew and
+insertion and idle power need the routed top; their rows in `signoff/pending` are estimates. The bench takes 42 to
+53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not signed off.
 
 ## Tools
 
