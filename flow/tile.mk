@@ -214,13 +214,15 @@ tile-fill: tile-route
 # repairs again, with a slew margin for nets whose placement estimate reads
 # better than their extraction; its result is checked in both modes.
 TILE_ECO_SLEW_MARGIN := 20
+# The second round routes on threads of its own, so that it can run beside the top's detailed route
+TILE_ECO2_THREADS := 7
 TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
   ECO_SIGNAL_LAYERS=M2-$(TILE_TOP_LAYER) ECO_CLOCK_LAYERS=M4-$(TILE_TOP_LAYER) \
   ECO_GRT_ADJUSTMENT="$(TILE_GRT_ADJUSTMENT)" ECO_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
   ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS=""
 TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
 TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 \
-  ECO_EDIT_TCL=flow/tile/eco_clock.tcl ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN)
+  ECO_EDIT_TCL=flow/tile/eco_clock.tcl ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) ECO_THREADS=$(TILE_ECO2_THREADS)
 TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl \
   flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
@@ -228,7 +230,7 @@ TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   --output $(TILE_BUILD)/7_eco1.odb --output $(TILE_BUILD)/7_eco1.def --output $(TILE_BUILD)/7_eco1.spef \
   $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS)
 TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
-  --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN)" \
+  --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ECO2_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN)" \
   --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
   $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
   $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl flow/tile/eco_clock.tcl
