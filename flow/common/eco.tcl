@@ -111,6 +111,22 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
   }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  # A cell that the repairs made wider stays LOCKED, and the legalizer leaves it
+  # over its neighbour (seen on the top: an OR4x1 sized up to OR4x2, caught only
+  # by check_placement after the route). Such cells are freed to move first.
+  set widened 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $placed $name]} {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $placed $name] 1]]
+    if {$old_master ne "NULL" && [$old_master getWidth] != [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus PLACED
+      incr widened
+    }
+  }
+  puts "eco: $widened resized cells of another width placed again"
   # New cells go into the gaps; where a gap is too small, the neighbours may move
   # too, and their nets are routed again like the new cells' ones.
   set locked_placement [expr {![catch {detailed_placement} message]}]
@@ -123,6 +139,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
     puts "eco: detailed placement around locked cells failed ($message), placing with neighbours free"
     detailed_placement
   }
+  # An overlap stops the round here, before the route
+  check_placement -verbose
 
   # Unroute the nets of every new, moved, resized or rewired cell
   set touched {}
