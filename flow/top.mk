@@ -237,32 +237,56 @@ top-fill: top-route
 	$(TOP_LATE_ENV) $(call openroad_tcl,$(TOP_FLOW)/fill.tcl,$(TOP_BUILD)/logs/6_fill.log); \
 	$(STAMP) commit $(TOP_BUILD)/6_fill.stamp
 
-# Last repairs on the routed database, which pass it on unchanged when nothing fails
-# Parasitics are extracted in sessions of their own, before and after the repairs.
+# Last repairs on the routed database, in two rounds
+# Parasitics are extracted in sessions of their own, before and after each round.
+# The first round repairs timing, hold, slew and capacitance and passes the
+# database on unchanged when nothing fails. The second reads the first one's
+# extraction and repairs again, with a slew margin: the first round's repairs
+# read the untouched nets' slew at their drivers and left 173 load pins over
+# the limit after extraction (runs/vcp_top_route.rst).
+TOP_ECO_SLEW_MARGIN := 20
 TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
   ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_FREE_PORTS="scan_en test_mode"
+TOP_ECO1_ENV = $(TOP_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
+TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
+  --output $(TOP_BUILD)/7_eco1.odb --output $(TOP_BUILD)/7_eco1.def --output $(TOP_BUILD)/7_eco1.spef \
+  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
+TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_SLEW_MARGIN)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
-  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) flow/common/eco.tcl flow/common/eco_extract.tcl \
-  flow/common/eco_report.tcl flow/common/eco_check.tcl
+  $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
 
-top-eco: top-fill
+top-eco1: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
 	echo "eco: parasitics of the routed database"; \
-	$(TOP_ECO_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
-	echo "eco: timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TOP_ECO_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_eco.log); \
+	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
+	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
+	$(TOP_ECO1_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_eco.log); \
 	grep '^eco:' $(TOP_BUILD)/logs/7_eco.log; \
-	echo "eco: parasitics and timing of the result"; \
-	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_2_extract.log); \
-	$(TOP_ECO_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_3_check.log); \
-	cat $(TOP_BUILD)/eco.rpt $(TOP_BUILD)/eco_after.rpt; \
+	echo "eco: parasitics and timing of the first round"; \
+	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=7_eco1 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_2_extract.log); \
+	$(TOP_ECO1_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_3_check.log); \
+	cat $(TOP_BUILD)/eco1.rpt $(TOP_BUILD)/eco1_after.rpt; \
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_3_check.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco.stamp
+
+top-eco: top-eco1
+	@if $(STAMP) check $(TOP_ECO2_STAMP); then exit 0; fi; set -e; \
+	echo "eco: second round, repairs with a slew margin on the first round's extraction"; \
+	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_4_eco2.log); \
+	grep '^eco:' $(TOP_BUILD)/logs/7_4_eco2.log; \
+	echo "eco: parasitics and timing of the second round"; \
+	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
+	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_6_check.log); \
+	cat $(TOP_BUILD)/eco2.rpt $(TOP_BUILD)/eco2_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_6_check.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco2.stamp
 
 # GDS streamed from the final DEF, cells kept as instances and the tile's GDS merged as its cell
 TOP_GDS_STAMP = $(TOP_BUILD)/8_gds.stamp --setting "$(TOP_GDS_ALLOW_EMPTY)" --output $(TOP_BUILD)/final.gds \
