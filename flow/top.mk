@@ -243,7 +243,8 @@ top-fill: top-route
 # database on unchanged when nothing fails. The second reads the first one's
 # extraction and repairs again, with a slew margin: the first round's repairs
 # read the untouched nets' slew at their drivers and left 173 load pins over
-# the limit after extraction (runs/vcp_top_route.rst).
+# the limit after extraction (runs/vcp_top_route.rst). Its edit renames the
+# scan output buffers, whose names sign-off's power analysis could not match.
 TOP_ECO_SLEW_MARGIN := 20
 TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
@@ -251,7 +252,8 @@ TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_FREE_PORTS="scan_en test_mode"
 TOP_ECO1_ENV = $(TOP_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
-TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_EDIT_TCL=$(TOP_FLOW)/eco_names.tcl
 TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
@@ -260,7 +262,8 @@ TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
 TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_SLEW_MARGIN)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
-  $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
+  $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_FLOW)/eco_names.tcl
 
 top-eco1: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
@@ -280,7 +283,7 @@ top-eco: top-eco1
 	@if $(STAMP) check $(TOP_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, repairs with a slew margin on the first round's extraction"; \
 	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_4_eco2.log); \
-	grep '^eco:' $(TOP_BUILD)/logs/7_4_eco2.log; \
+	grep -E '^(eco|eco_names):' $(TOP_BUILD)/logs/7_4_eco2.log; \
 	echo "eco: parasitics and timing of the second round"; \
 	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
 	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_6_check.log); \
