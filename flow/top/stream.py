@@ -2,9 +2,37 @@
 
 import fnmatch
 import os
+import re
 import sys
 
 import klayout.db as db
+
+
+# DEF orientation: rotation in degrees and mirror about the x axis first, as KLayout composes them
+ORIENTATIONS = {"N": (0, False), "W": (90, False), "S": (180, False), "E": (270, False),
+                "FN": (180, True), "FW": (90, True), "FS": (0, True), "FE": (270, True)}
+
+
+def def_tiles(def_file):
+    # Name, lower left in um and orientation of every vcp_tile in the DEF's components
+    units = None
+    tiles = {}
+    with open(def_file) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = re.match(r"\s*- (\S+) vcp_tile \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            if match:
+                name, x, y, orient = match.groups()
+                tiles[name] = (int(x) / units, int(y) / units, orient)
+            elif line.startswith("END COMPONENTS"):
+                break
+    if units is None or not tiles:
+        sys.exit(f"stream: no units or no vcp_tile in {def_file}")
+    return tiles
 
 
 def main():
@@ -13,13 +41,17 @@ def main():
     allow_empty = os.environ["TOP_GDS_ALLOW_EMPTY"].split()
 
     # Read the DEF with the platform's layer map and LEFs
-    # The LEFs are named by absolute path, since the technology file gives them relative to the
-    # DEF's folder and a miss only warns and drops the vias.
+    # The LEFs are named by absolute path, since the reader takes a relative one from the DEF's
+    # folder and a miss only warns (the tile's LEF was missed so, and its cell made a dummy).
     tech = db.Technology()
     tech.load(os.environ["KLAYOUT_TECH"])
     options = tech.load_layout_options
     config = options.lefdef_config
-    config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+    lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            sys.exit(f"stream: no LEF {lef}")
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(def_file, options)
@@ -47,11 +79,34 @@ def main():
     tile = layout.cell("vcp_tile")
     if tile is None or tile.is_empty():
         sys.exit(f"stream: no vcp_tile layout in {tile_gds}")
+    # Each tile goes where the DEF puts it
+    # With the tile's LEF missed, the DEF reader gave the flipped tiles (FS) a mirror about their DEF
+    # location, so that their GDS lay one tile height below their place (found by sign-off's LVS on
+    # the first routed top). Each tile's transform is now computed from its DEF line, found by the
+    # instance's name: orientation, then the displacement that puts the lower left of the oriented
+    # outline at the DEF location.
+    placements = def_tiles(def_file)
     tiles = 0
     for inst in list(top_cell.each_inst()):
-        if inst.cell_index == abstract.cell_index():
-            inst.cell_index = tile.cell_index()
-            tiles += 1
+        if inst.cell_index != abstract.cell_index():
+            continue
+        inst.cell_index = tile.cell_index()
+        name = inst.property(1)
+        if name not in placements:
+            sys.exit(f"stream: tile instance {name} is not among the DEF's tiles")
+        x, y, orient = placements[name]
+        if orient not in ORIENTATIONS:
+            sys.exit(f"stream: {name} has the orientation {orient}, which is not a DEF orientation")
+        angle, mirror = ORIENTATIONS[orient]
+        rotation = db.DCplxTrans(1.0, angle, mirror, 0.0, 0.0)
+        box = tile.dbbox().transformed(rotation)
+        inst.dcplx_trans = db.DCplxTrans(1.0, angle, mirror, x - box.left, y - box.bottom)
+        placed = inst.dbbox()
+        if abs(placed.left - x) > 1e-3 or abs(placed.bottom - y) > 1e-3:
+            sys.exit(f"stream: {name} lies at {placed.left} {placed.bottom}, not at its DEF place {x} {y}")
+        tiles += 1
+    if tiles != len(placements):
+        sys.exit(f"stream: {tiles} tiles placed, the DEF has {len(placements)}")
     layout.delete_cell(abstract.cell_index())
 
     # Copy the design's tree alone
