@@ -523,3 +523,27 @@ without wires). On the tile it freed 95 more nets; the second attempt had 16,849
 two passes, on a machine shared with the top's detailed route, when it was stopped at 23:00 to give the top's route
 the cores and keep the top on the views of one tile. So the tile that the top and sign-off read is still the first
 round's (``final.*`` of the run above), and the second round is to run again.
+
+Second ECO round, run again (stopped, not converging)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make tile-handoff`` at ``b69e632`` (2026-12-21, 01:58), in a build folder of its own so that the top kept the
+first round's views, with the second round's router on 7 threads (``TILE_ECO2_THREADS``) beside the top's
+detailed route and ECO on 8. The round repeated the stopped run's figures up to the router: the same edits, 47 slew,
+1 setup and 63 hold buffers, 1,001 nets, and the same stop on ``DRT-1231`` at
+``u_regfile.g_vector[6].g_element[2].element[12]/SI`` in the first attempt's third pass (7,283 and 1,480 markers
+after two). The retry freed 95 more nets, and the second attempt's markers after each pass were:
+
+.. code-block:: text
+
+   16849, 5349, 4734, 2214, 1805, 1695, 1665
+
+with passes of 10 to 25 minutes. After the seventh pass the markers were spread over M1 to M5 (435 metal spacing and
+183 ``eolKeepOut`` on M2, 107 shorts and 127 ``eolKeepOut`` on M4). It was stopped at 05:28, since it had nearly stalled
+and its result could not have reached a sign-off run in this session, and its cores went to the top's second ECO round.
+
+Cause, as far as read: the retry frees the wires of every net within 1 um of the named pin, and the incremental
+global route then routes the freed nets and the 1,001 repaired ones afresh. The first attempt was at 1,480 markers after two
+passes, and the second starts from 16,849, so the retry throws away most of the first attempt's work. Not yet tried:
+a retry that keeps the first attempt's wires and frees only the named pin's cell, or hold buffers kept a site
+away from the register-file's scan inputs. The tile that the top reads is still the first round's.

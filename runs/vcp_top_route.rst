@@ -728,3 +728,152 @@ on 6 threads, from ``4_cts.odb``) to compare its first passes with the stage's r
 With pin access run first, the split's clock registers read 600 / 631 / 647 / 691 / 743 ps (min, p5, median, p95,
 max). The flow now holds the split (``TOP_GRT_PIN_ADJUSTMENT`` in ``flow/top.mk``, over the 0.05 of M2 to M5); the
 stage has not run with it yet.
+
+Global and detailed route with the split reserve
+-------------------------------------------------
+
+``make top-grt`` and ``make top-route`` on 2026-12-21 at ``b69e632``, with ``TOP_GRT_PIN_ADJUSTMENT`` (M2 0.3 and M3
+0.2 over 0.05 on M2 to M5, 0 on M6 and M7), on the routed tile's first-round views. The tree stage ran again first,
+since its script had changed (trunk nets named ``_net``); its figures equal the earlier run's (top registers 562.2 to
+672.8 ps at SS on placement parasitics, tile clock pins 261.6 to 271.9 ps, 260 trim buffers, shift-mode hold -136.0 to
++5.0 ps). The tile's second ECO round ran beside it on 7 threads.
+
+Global route (4 threads), from its report:
+
+.. code-block:: text
+
+   Before repair:
+   ss setup WNS -91.2 ps, TNS -624.6 ps, hold WNS -51.1 ps
+   ff setup WNS 235.7 ps, TNS 0.0 ps, hold WNS -55.8 ps
+   setup violating endpoints 23
+   hold violating endpoints 713
+   After repair:
+   ss setup WNS -9.1 ps, TNS -16.5 ps, hold WNS 2.5 ps
+   ff setup WNS 235.7 ps, TNS 0.0 ps, hold WNS -5.2 ps
+   setup violating endpoints 3
+   hold violating endpoints 3
+
+The worst hold path left at FF is a scan input in the functional SDC, where ``scan_en`` is left free:
+``stage[2].u_load_port.tile_load_valid`` (clock at 369.3 ps) to ``u_crossbar.destination[2].credit_return/SI``
+(clock at 447.4 ps), through four hold buffers, -5.24 ps. The setup limit of the stage (40 ps) passed.
+
+Detailed route (8 threads), markers after each pass:
+
+.. code-block:: text
+
+   27335, 11284, 9513, 2446, 1097, 504, 314, 210, 155, 90, 48, 22, 19, 19, 0
+   detail_route: 0 violations
+
+It took 67 minutes of wall time (5 h 16 min of processor time), against over four hours and 278 markers left after
+16 passes with 0.05 on M2 and M3. The first passes match the scratch probe of the split (26,800, 11,087, 9,780 after
+three), and the ``eolKeepOut`` markers on M2 that held the earlier route were gone after the second pass. So the
+cause was the pin-access reserve on M2 and M3, and the clock layers keep their small reserve. Wire length 735,104 um
+(M2 138,381, M3 121,483, M4 206,466, M5 58,587, M6 196,927, M7 13,257).
+
+Fill and first ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` after the route (8 threads). On the routed database's extraction the ECO read:
+
+.. code-block:: text
+
+   eco: setup -57.464033761188425 ps, hold -15.08868036548889 ps, 212 slew or capacitance violations
+   [INFO RSZ-0034] Found 39 slew violations.
+   [INFO RSZ-0038] Inserted 38 buffers in 39 nets.
+   [INFO RSZ-0040] Inserted 3 buffers.
+   [INFO RSZ-0051] Resized 10 instances: 2 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   eco: 2073 nets to route again
+
+Its first run routed clean (markers 18,922, 6,076, 4,731 ... 12, 6, 6, 0) and then stopped on the placement check:
+``_19856_ (OR4x2_ASAP7_75t_SL) overlaps _18987_ (OR4x1_ASAP7_75t_SL)`` (DPL-0033). The repair had sized a LOCKED
+cell up, and the legalizer does not move LOCKED cells. The ECO script now frees every cell whose width changed before
+``detailed_placement`` and checks the placement before routing (``eco: 2 resized cells of another width placed
+again``). Run again, it routed clean in 37 minutes on 8 threads (4,672, 1,568, 679, 344 ... 15, 0), and its own
+extraction then read:
+
+.. code-block:: text
+
+   eco_check: setup -20.097701361280887 ps, hold -0.6505351838785208 ps, 173 slew or capacitance violations
+
+The slew misses are load pins 0.2 to 70 ps over the 320 ps limit, many of them loads of the same few nets
+(``_27385_/B1``, ``_27363_/A2`` and their neighbours at 360 to 370 ps). ``repair_design`` counted 39 misses at
+their drivers against 212 at the loads, so the first round's repairs left most of them; the tile's ECO saw the
+same. The flow now runs a second round on the first one's extraction with a 20% slew margin, as the tile's does
+(``make top-eco1`` writes ``7_eco1``, ``make top-eco`` writes ``final``).
+
+First sign-off run on the first round's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vcp_top.toml --record -j 8`` at ``0361f10`` on the first round's ``final.*`` (2026-12-21,
+05:19). It was stopped at 05:43, 41 of 213 DRC windows done, once the faults below showed that its DRC and LVS read
+a wrong GDS and that power and IR could not run; the cores went to the second ECO round. The checks that ended:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, crossings, design, placement, bench, corners, coverage, grid, routing,
+         exceptions, constrained, sdc, macros, gatesim
+   FAIL  equiv        fail macros: 16 of 3916 macro inputs differ from the synthesised netlist: u_tile_7/scan_in[0], ...
+   FAIL  rtl          fail macros: 16 of 3916 macro inputs differ from the RTL: u_tile_7/scan_in[0], ...
+   FAIL  parasitics   fail SS: 8 of 35387 loaded nets have no or partial parasitics (unrouted or open?): scan_out[4], ...
+   FAIL  electrical   fail slew/func/SS: 172 pins over; worst _20153_/A2 0.3899 ns (at most 0.32)
+                      fail port_buffers: 11 ports meet logic with no buffer or pad between: core_rst_n, ring_in_data[0], ...
+   FAIL  slack        fail setup/func/SS: -0.020098 ns, u_config.u_top_regs.source[34] to out_data[100]; 2 of 12801 endpoints miss
+                      fail hold/func/FF: -0.000651 ns, stage[1].u_fifo.capture_data[59] to the FIFO macro's wdata_in[59]
+                      fail hold/shift/SS: -0.005159 ns, ring_rst_n to u_config.u_ring_reset_sync.meta/D
+                      fail hold/shift/FF: -0.020923 ns, core_rst_n to u_core_reset_sync.meta/D; 3 of 12792 endpoints miss
+   FAIL  lvs          fail gds/cells: 8 cells differ between the GDS and the database: u_tile_1 (vcp_tile) is not at its place in the GDS, ...
+   ERROR power, ir    error run: the parasitics do not fit the layout (instance scan_out\[4\]_tile_buffer20049:Y not found)
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.063538 ns (at most 0.05555), stage[4].u_fifo.occupancy[0]; 2 of 277 port registers over
+                      fail slew/func/TT: 234.43 ps (at most 60), stage[2].u_fifo.tile_stall/CLK; 205 of 5031 pins over
+
+Causes and fixes:
+
+- LVS: the GDS stream named the tile's LEF by a relative path, which the DEF reader takes from the DEF's folder; it
+  missed the file with a warning (``Macro not found in LEF file: vcp_tile - creating dummy macro``) and mirrored the
+  four flipped tiles (FS) about their DEF location, so that their layout lay 65.34 um below their place
+  (``m0 *1 3.888,117.72`` instead of ``3.888,183.06``). ``flow/top/stream.py`` now checks and names every LEF by
+  absolute path, and sets and checks each tile's transform from its DEF line by instance name. Streamed again from
+  the same DEF: all eight tiles at their DEF places. An invalid orientation in a copy of the DEF stopped the stream
+  (the reader's own error).
+- Power, IR and parasitics: the four scan output buffers that the tree stage names after their ports
+  (``scan_out[4]_tile_buffer20049``) were not matched by sign-off's power analysis between its extraction and its
+  netlist, and their nets read as without parasitics. Registers' names with an index (``source_data[59]$_DFF_P_``)
+  read without fault. The second ECO round renames instances in which a letter, digit or underscore follows a
+  closing bracket (``flow/top/eco_names.tcl``: 4 instances on this database).
+- Equivalence of the tiles' scan inputs: the RTL ties each tile's ``scan_in`` to the top's ``scan_in`` ports, and the
+  top's stitch puts its own flops ahead of each tile's chain, so the tiles' ``scan_in`` pins are rewired. ``[[inserted]]``
+  takes only ports (``u_tile_*/scan_in*`` was refused: "matches no port of the final netlist"). A stitch that puts
+  the top's flops after each tile's segment would leave the tiles' inputs as in the RTL; that changes the top from
+  global placement on and is not yet done.
+- Port buffers, shift-mode hold on the reset inputs, clock slew at TT and port skew: not yet worked on (listed in
+  ``signoff/pending``).
+
+Second ECO round (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` at ``7e675e5`` in a build folder of its own (a copy of the top's with the first round's
+``final.*`` carried over to ``7_eco1.*`` and ``7_eco.stamp`` written by hand, since the round had run under its old
+output names), 8 threads, from 05:53:
+
+.. code-block:: text
+
+   eco: setup -20.097701361280887 ps, hold -0.6505351838785208 ps, 173 slew or capacitance violations
+   eco: edits from flow/top/eco_names.tcl
+   eco_names: 4 instances renamed
+   [INFO RSZ-0034] Found 277 slew violations.
+   [INFO RSZ-0038] Inserted 266 buffers in 277 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 3369 nets to route again
+   markers, first attempt: 28247, 6902, then DRT-1231 at stage[2].u_load_port.tile_load_data[3]/SI
+   eco: 50 more nets to route again
+   markers, second attempt: 39025, 21124
+
+With the 20% margin the repairs saw 277 slew misses at the drivers (39 without it) and inserted 266 buffers. The
+router stopped in its first attempt's third pass on a scan input without an access point, as the tile's second
+round did, and the retry's second attempt started again from the whole set of touched nets, with more markers than
+the first attempt's first pass. It was stopped at 06:33, when it could no longer reach a sign-off run in this
+session, and its cores went to the sign-off run of the first round's database. Two causes to work on: the
+retry re-routes every touched net rather than the few it freed, and 266 new buffers in the top's dense channels
+take pin access room on M2 (``eolKeepOut`` 11,422 of the 39,025 markers).
