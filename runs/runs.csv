@@ -36,3 +36,10 @@ vcp_top_cts_routed_views,2026-12-20,e624542,vcp_top,cts,0.0004,0.0,0.0050,,,,76,
 vcp_top_scan_shift_grt,2026-12-20,4ca1894,vcp_top,scan_shift,,,,,,,,,17 of 17 chains shift through the global-route netlist and the routed tile (2778 to 2780 cycles through tiles; 107 for the ring chain)
 vcp_top_route_unfinished,2026-12-21,14b3c21,vcp_top,detail_route,,,,,278,,,,8 threads; markers 37531 to 278 in 16 passes (4 h); two thirds on M2 where the global route held back 5%; still running at landing
 vcp_top_route_split_probe,2026-12-21,2846add,vcp_top,detail_route,,,,0,9780,,,,scratch: global route with M2 0.3 M3 0.2 M4-M5 0.05 M6-M7 0 from 4_cts.odb without repair; detailed route 3 passes on 6 threads: 26800 11087 9780 against 37531 17796 15705
+vcp_top_grt_split,2026-12-21,b69e632,vcp_top,grt,-0.0091,-0.0165,-0.0052,0,,,,,M2 0.3 M3 0.2 over 0.05; before repair setup -91.2 ps and hold -55.8 ps at FF (23 setup and 713 hold endpoints); after repair 3 each
+vcp_top_route_split,2026-12-21,b69e632,vcp_top,detail_route,,,,,0,,,,8 threads 67 min; markers 27335 11284 9513 2446 1097 504 314 210 155 90 48 22 19 19 0
+vcp_top_eco1,2026-12-21,0361f10,vcp_top,eco,-0.0201,,-0.0007,,0,,,,first round; first run stopped on an overlap of a sized-up LOCKED cell (DPL-0033); again: 38 slew 3 setup 7 hold buffers; 2073 nets; 173 slew misses after extraction
+vcp_top_eco2_stopped,2026-12-21,7e675e5,vcp_top,eco,,,,,21124,,,,second round with 20% slew margin and renamed buffers; 266 slew buffers; 3369 nets; DRT-1231 in the first attempt; second attempt 39025 21124; stopped
+vcp_tile_eco2_stopped_again,2026-12-21,b69e632,vcp_tile,eco,,,,,1665,,,,second round again on 7 threads; same DRT-1231; second attempt 16849 5349 4734 2214 1805 1695 1665; stopped as stalled
+vcp_top_signoff_first,2026-12-21,cdb3578,vcp_top,signoff,-0.0201,,-0.0209,,,4612.5,,,SIGNOFF FAIL 19 passed; drc passes; lvs wells (tool row); power and ir stopped on four instance names; equiv and rtl on tile scan inputs
+vcp_top_own_checks,2026-12-21,cdb3578,vcp_top,own_checks,-0.0201,-0.2389,-0.0113,,,,,,flat timing fails; skew 204.7 ps and insertion 750.5 ps at SS; SLVT 1.19%; idle over load 12.82%; scan shift 17 of 17
