@@ -223,7 +223,7 @@ TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tc
 TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
 TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 \
   ECO_EDIT_TCL=flow/tile/eco_clock.tcl ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) ECO_THREADS=$(TILE_ECO2_THREADS)
-TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl \
+TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh \
   flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS)" \
@@ -240,8 +240,7 @@ tile-eco1: tile-fill
 	echo "eco: parasitics of the routed database"; \
 	$(TILE_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_0_extract.log); \
 	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TILE_ECO1_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_eco.log); \
-	grep '^eco:' $(TILE_BUILD)/7_eco.log; \
+	$(TILE_ECO1_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_eco || exit 1; \
 	echo "eco: parasitics and timing of the first round"; \
 	$(TILE_ECO1_ENV) ECO_EXTRACT_DB=7_eco1 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_2_extract.log); \
 	$(TILE_ECO1_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_3_check.log); \
@@ -252,8 +251,7 @@ tile-eco1: tile-fill
 tile-eco: tile-eco1
 	@if $(STAMP) check $(TILE_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, clock tree edits and repairs on the first round's extraction"; \
-	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TILE_BUILD)/7_4_eco2.log); \
-	grep -E '^(eco|clock_edits):' $(TILE_BUILD)/7_4_eco2.log; \
+	$(TILE_ECO2_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round, functional and shift modes"; \
 	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
 	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_6_check.log); \

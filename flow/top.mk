@@ -62,7 +62,7 @@ top-floorplan: top-synth
 	$(STAMP) commit $(TOP_BUILD)/2_floorplan.stamp
 
 # Port registers, global placement and scan chains through the tiles
-TOP_GLOBAL_STAMP = $(TOP_BUILD)/3_global.stamp --setting '$(TOP_PLACE_DENSITY) $(TOP_SYNC_FIRST_STAGE)' \
+TOP_GLOBAL_STAMP = $(TOP_BUILD)/3_global.stamp --setting '$(TOP_PLACE_DENSITY) $(TOP_SYNC_FIRST_STAGE) $(TOP_SCAN_OUT_BUFFER)' \
   --output $(TOP_BUILD)/3_2_scan.odb --output $(TOP_BUILD)/scan_chains.json \
   $(TOP_BUILD)/2_5_scan.odb $(TOP_TIMING_INPUTS) $(TOP_FLOW)/port_registers.py $(TOP_FLOW)/global_place.tcl \
   $(TOP_FLOW)/scan_stitch.py
@@ -77,7 +77,8 @@ top-global: top-floorplan
 	$(TOP_ENV) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	  $(call openroad_tcl,$(TOP_FLOW)/global_place.tcl,$(TOP_BUILD)/logs/3_1_global.log); \
 	echo "global: scan chains"; \
-	TOP_SYNC_FIRST_STAGE='$(TOP_SYNC_FIRST_STAGE)' $(TOP_OPENROAD) -python -exit $(TOP_FLOW)/scan_stitch.py \
+	TOP_SYNC_FIRST_STAGE='$(TOP_SYNC_FIRST_STAGE)' TOP_SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
+	  $(TOP_OPENROAD) -python -exit $(TOP_FLOW)/scan_stitch.py \
 	  $(TOP_BUILD)/3_1_global.odb $(TOP_BUILD)/3_2_scan.odb $(TOP_BUILD)/scan_chains.json \
 	  > $(TOP_BUILD)/logs/3_2_scan.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/3_2_scan.log; exit 1; }; \
 	grep '^scan_stitch' $(TOP_BUILD)/logs/3_2_scan.log | grep -v 'chain [0-9]* has'; \
@@ -243,8 +244,10 @@ top-fill: top-route
 # database on unchanged when nothing fails. The second reads the first one's
 # extraction and repairs again, with a slew margin: the first round's repairs
 # read the untouched nets' slew at their drivers and left 173 load pins over
-# the limit after extraction (runs/vcp_top_route.rst). Its edit renames the
-# scan output buffers, whose names sign-off's power analysis could not match.
+# the limit after extraction (runs/vcp_top_route.rst). Its edits
+# (flow/top/eco_round2.tcl) rename the scan output buffers, whose names
+# sign-off's power analysis could not match, buffer the inputs that met logic
+# directly, and split the clock nets whose sinks spread too far.
 TOP_ECO_SLEW_MARGIN := 20
 TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
@@ -253,8 +256,10 @@ TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl
   ECO_FREE_PORTS="scan_en test_mode"
 TOP_ECO1_ENV = $(TOP_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
 TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_EDIT_TCL=$(TOP_FLOW)/eco_names.tcl
-TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
+  ECO_EDIT_TCL=$(TOP_FLOW)/eco_round2.tcl
+TOP_ECO2_EDITS := $(TOP_FLOW)/eco_round2.tcl $(TOP_FLOW)/eco_names.tcl $(TOP_FLOW)/eco_ports.tcl $(TOP_FLOW)/eco_clock.tcl \
+  flow/common/clock_edits.tcl
+TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
   --output $(TOP_BUILD)/7_eco1.odb --output $(TOP_BUILD)/7_eco1.def --output $(TOP_BUILD)/7_eco1.spef \
@@ -263,15 +268,14 @@ TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_SLEW_MARGIN)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
   $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
-  $(TOP_FLOW)/eco_names.tcl
+  $(TOP_ECO2_EDITS)
 
 top-eco1: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
 	echo "eco: parasitics of the routed database"; \
 	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
 	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TOP_ECO1_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_eco.log); \
-	grep '^eco:' $(TOP_BUILD)/logs/7_eco.log; \
+	$(TOP_ECO1_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco || exit 1; \
 	echo "eco: parasitics and timing of the first round"; \
 	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=7_eco1 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_2_extract.log); \
 	$(TOP_ECO1_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_3_check.log); \
@@ -282,13 +286,15 @@ top-eco1: top-fill
 top-eco: top-eco1
 	@if $(STAMP) check $(TOP_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, repairs with a slew margin on the first round's extraction"; \
-	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco.tcl,$(TOP_BUILD)/logs/7_4_eco2.log); \
-	grep -E '^(eco|eco_names):' $(TOP_BUILD)/logs/7_4_eco2.log; \
+	$(TOP_ECO2_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round"; \
 	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
 	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_6_check.log); \
+	$(TOP_ECO2_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco2_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_7_check_shift.log); \
 	cat $(TOP_BUILD)/eco2.rpt $(TOP_BUILD)/eco2_after.rpt; \
-	grep '^eco_check:' $(TOP_BUILD)/logs/7_6_check.log; \
+	cat $(TOP_BUILD)/eco2_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_6_check.log $(TOP_BUILD)/logs/7_7_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco2.stamp
 
 # GDS streamed from the final DEF, cells kept as instances and the tile's GDS merged as its cell

@@ -13,6 +13,11 @@
 # ECO_GRT_ADJUSTMENT (layer and value pairs), ECO_HOLD_MARGIN, ECO_THREADS and
 # ECO_FILL_CELLS are the level's settings; ECO_FREE_PORTS are inputs under
 # case analysis that repair_design sees free, as in the level's other stages.
+#
+# When there is something to fix, this session stops before the detailed route
+# and writes ECO_REPORT_unrouted.odb; flow/common/eco_route.tcl routes it and
+# writes the output (flow/common/eco_round.sh runs both). With nothing to fix,
+# the input is passed on here as the output.
 
 source $::env(ECO_LIBS)
 set out $::env(ECO_DIR)
@@ -27,6 +32,7 @@ set output [eco_setting ECO_OUTPUT final]
 set report [eco_setting ECO_REPORT eco]
 set edits [eco_setting ECO_EDIT_TCL ""]
 set slew_margin [eco_setting ECO_SLEW_MARGIN ""]
+file delete -force $out/${report}_unrouted.odb
 read_db $out/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -165,105 +171,12 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
   }
   global_route -end_incremental
 
-  # Route the touched nets among the routed wires
-  # Where the router stops on a pin whose access it cannot find again
-  # (DRT-1231 and its kin, on the tile's second round a scan input beside a new
-  # hold buffer), the wires around that pin go too, and the router runs again,
-  # at most three times.
-  set_thread_count $::env(ECO_THREADS)
-  set attempt 0
-  while {1} {
-    incr attempt
-    # The router's messages are kept too: its error names only the message's
-    # number, and the pin stands in the message line before it.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/${report}_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    puts "eco: detailed route attempt $attempt stopped: $message"
-    if {$attempt >= 3 || ![regexp {DRT-(1231|0073|0074|2000)} $message]} {
-      error "eco: detailed route failed: $message"
-    }
-    set named [join [regexp -all -inline -line {^.*DRT-(?:1231|0073|0074|2000).*$} $messages] "\n"]
-    # Each named pin's cell and the cells within a micron of it lose the wires
-    # of all their signal nets, so that the router finds the pin's access again
-    # among fresh wires (the named pin's own net may already be one of the
-    # touched ones).
-    set pins 0
-    set freed {}
-    foreach word [regexp -all -inline {[^\s(){}]+} "$message\n$named"] {
-      set parts [split $word /]
-      if {[llength $parts] < 2} {
-        continue
-      }
-      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-      if {$inst eq "NULL" || [$inst findITerm [lindex $parts end]] eq "NULL"} {
-        continue
-      }
-      incr pins
-      set box [$inst getBBox]
-      set margin 1000
-      set x0 [expr {[$box xMin] - $margin}]
-      set y0 [expr {[$box yMin] - $margin}]
-      set x1 [expr {[$box xMax] + $margin}]
-      set y1 [expr {[$box yMax] + $margin}]
-      foreach other [$block getInsts] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            lappend freed $net
-          }
-        }
-      }
-      puts "eco: $word has no access point; the nets of its cell and its neighbours are routed again"
-    }
-    if {$pins == 0} {
-      error "eco: detailed route failed and named no pin: $message"
-    }
-    puts "eco: [llength $freed] more nets to route again"
-    # The global router routes again only the nets that it sees change: each
-    # freed net has a pin taken off and put back.
-    global_route -start_incremental
-    foreach net $freed {
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    global_route -end_incremental
-  }
-
-  # Keep the database, then stop on a marker that the router left
-  set count 0
-  if {[file exists $out/${report}_route_drc.rpt]} {
-    set handle [open $out/${report}_route_drc.rpt]
-    set count [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
-  puts "eco: detailed route left $count violations"
-  filler_placement $::env(ECO_FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  source flow/common/checks.tcl
-  check_supplies
-  write_db $out/$output.odb
-  write_def $out/$output.def
-  write_verilog $out/$output.v
-  if {$count > 0} {
-    error "eco: detailed route left $count violations, see $out/${report}_route_drc.rpt"
-  }
+  # The router runs in sessions of its own (flow/common/eco_route.tcl), from
+  # this database with its guides: a second detailed_route in the session of a
+  # stopped one started from about twice the markers of the first (the top's
+  # second round: 39,025 against 28,247) and converged no further.
+  write_db $out/${report}_unrouted.odb
+  puts "eco: $out/${report}_unrouted.odb written for the detailed route"
 }
 
 set handle [open $out/$report.rpt w]
