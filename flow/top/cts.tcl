@@ -429,7 +429,10 @@ check_constrained
 
 # Scan outputs driven by a tile pin
 # The resizer left tile 0's scan output unbuffered over 280 um (709 ps of slew at the port): a buffer
-# beside the tile pin gives it a net that repair_design treats like any other.
+# beside the tile pin gives it a net that repair_design treats like any other. Since the stitch puts
+# the top's flops after each tile's chain (flow/top/scan_stitch.py), every scan output has a buffer
+# of its own from the stitch, and this finds none. The name holds no brackets: sign-off's power
+# analysis could not match scan_out[4]_tile_buffer... between its extraction and its netlist.
 foreach port [$block getBTerms] {
     if {![string match scan_out* [$port getName]]} continue
     set driver [[$port getNet] getFirstOutput]
@@ -437,7 +440,7 @@ foreach port [$block getBTerms] {
     set box [$driver getBBox]
     insert_buffer -buffer_cell $::env(TOP_SCAN_OUT_BUFFER) -net [[$port getNet] getName] \
         -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] \
-        -buffer_name [$port getName]_tile_buffer
+        -buffer_name [string map {[ _ ] ""} [$port getName]]_tile_buffer
 }
 detailed_placement
 

@@ -93,6 +93,9 @@ def main():
     first_stages = os.environ["TOP_SYNC_FIRST_STAGE"].split()
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
+    buffer_master = db.findMaster(os.environ["TOP_SCAN_OUT_BUFFER"])
+    if buffer_master is None:
+        sys.exit(f"scan_stitch: no master {os.environ['TOP_SCAN_OUT_BUFFER']}")
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
@@ -122,6 +125,8 @@ def main():
             tiles[inst.getName()] = inst
 
     # Split the core flops by column, then by tile row, then into the tile's two chains
+    # Each core chain runs from its port through the tile's chain, then through its
+    # share of the top's flops to its port.
     groups = {}
     for column, members in enumerate(split(domains["core_clk"], 4, lambda f: centre(f)[0])):
         for row, half in enumerate(split(members, 2, lambda f: centre(f)[1])):
@@ -135,15 +140,19 @@ def main():
         if tile is None:
             sys.exit(f"scan_stitch: no instance u_tile_{tile_index}")
         scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
         tile_in = tile.findITerm(f"scan_in[{tile_chain}]")
-        feed = tile_in.getNet()
-        if scan_in is None or feed is None:
+        tile_out = tile.findITerm(f"scan_out[{tile_chain}]")
+        # Placement's repairs may have buffered both paths already
+        if scan_in is None or source_port(tile_in.getNet()) != scan_in.getName():
             sys.exit(f"scan_stitch: scan_in[{index}] does not reach {tile.getName()}")
+        if scan_out is None or source_pin(scan_out.getNet()) != (tile.getName(), f"scan_out[{tile_chain}]"):
+            sys.exit(f"scan_stitch: {tile.getName()}/scan_out[{tile_chain}] does not drive scan_out[{index}]")
 
-        # Put the top's flops of this chain between the port and the tile
-        chain = order_chain(groups[index], pin_centre(scan_in), is_first_stage)
-        tile_in.disconnect()
-        tile_in.connect(link(block, chain, feed))
+        # Put the top's flops of this chain between the tile and the port, so that
+        # the tile's scan inputs keep the RTL's nets
+        chain = order_chain(groups[index], pin_centre(tile_out), is_first_stage)
+        drive_port(block, scan_out, link(block, chain, tile_out.getNet()), chain[-1], buffer_master)
 
         wire = sum(distance(centre(a), centre(b)) for a, b in zip(chain, chain[1:])) / dbu
         summary.append({
@@ -157,7 +166,7 @@ def main():
             "wire_um": round(wire, 1),
             "flops": [flop.getName() for flop in chain],
         })
-        print(f"scan_stitch: chain {index} has {len(chain)} top flops before {tile.getName()}/scan_in[{tile_chain}], {wire:.0f} um")
+        print(f"scan_stitch: chain {index} has {len(chain)} top flops after {tile.getName()}/scan_out[{tile_chain}], {wire:.0f} um")
 
     # Ring chain from its own ports
     scan_in = block.findBTerm(f"scan_in[{RING_CHAIN}]")
@@ -169,14 +178,7 @@ def main():
     if feed is None:
         feed = odb.dbNet_create(block, scan_in.getName())
         scan_in.connect(feed)
-    last = link(block, chain, feed)
-    if last.getBTerms():
-        sys.exit(f"scan_stitch: {chain[-1].getName()} already drives a port")
-    old_net = scan_out.getNet()
-    scan_out.disconnect()
-    if old_net is not None:
-        remove_tie(old_net)
-    scan_out.connect(last)
+    drive_port(block, scan_out, link(block, chain, feed), chain[-1], buffer_master)
     wire = sum(distance(centre(a), centre(b)) for a, b in zip(chain, chain[1:])) / dbu
     summary.append({
         "chain": RING_CHAIN,
@@ -196,14 +198,71 @@ def main():
     odb.write_db(db, output)
 
 
-def remove_tie(net):
-    # Remove the tie cell that drove the port, if it drives nothing else
-    if net.getBTerms() or any(i.isInputSignal() for i in net.getITerms()):
-        return
-    drivers = [i.getInst() for i in net.getITerms()]
-    odb.dbNet_destroy(net)
-    for inst in drivers:
-        if all(i.getNet() is None for i in inst.getITerms() if i.isOutputSignal()):
+def drive_port(block, port, last, flop, master):
+    # A scan output port gets a buffer of its own beside the chain's last flop, named
+    # without brackets (scan_out_N_buffer), whose output is the port's only load; the
+    # flop's output net may also feed logic. The placement stage legalises it.
+    name = port.getName().replace("[", "_").replace("]", "") + "_buffer"
+    old_net = port.getNet()
+    port.disconnect()
+    if old_net is not None:
+        prune(old_net)
+    buffer = odb.dbInst_create(block, master, name)
+    out = odb.dbNet_create(block, name + "_net")
+    buffer.findITerm("A").connect(last)
+    buffer.findITerm("Y").connect(out)
+    port.connect(out)
+    x, y = centre(flop)
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+
+
+def driver(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def source_port(net):
+    # The input port that drives a net, through buffers
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        pin = driver(net)
+        if pin is None or not pin.getInst().getMaster().getName().startswith("BUF"):
+            return None
+        net = pin.getInst().findITerm("A").getNet()
+    return None
+
+
+def source_pin(net):
+    # The instance and pin that drive a net, through buffers
+    for _ in range(64):
+        pin = driver(net) if net is not None else None
+        if pin is None:
+            return None
+        inst = pin.getInst()
+        if not inst.getMaster().getName().startswith("BUF"):
+            return inst.getName(), pin.getMTerm().getName()
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def prune(net):
+    # Remove a net that drives nothing, with the buffer or tie cell that drove it,
+    # and so on up the buffer chain
+    while net is not None and not net.getBTerms() and not any(i.isInputSignal() for i in net.getITerms()):
+        drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
+        odb.dbNet_destroy(net)
+        net = None
+        for inst in drivers:
+            if not inst.getMaster().getName().startswith(("BUF", "TIE")):
+                continue
+            if any(i.getNet() is not None for i in inst.getITerms() if i.isOutputSignal()):
+                continue
+            pin = inst.findITerm("A")
+            net = pin.getNet() if pin is not None else None
             odb.dbInst_destroy(inst)
 
 
