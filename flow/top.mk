@@ -242,13 +242,14 @@ top-fill: top-route
 # Parasitics are extracted in sessions of their own, before and after each round.
 # The first round repairs timing, hold, slew and capacitance and passes the
 # database on unchanged when nothing fails. The second reads the first one's
-# extraction and repairs again, with a slew margin: the first round's repairs
-# read the untouched nets' slew at their drivers and left 173 load pins over
-# the limit after extraction (runs/vcp_top_route.rst). Its edits
+# extraction and repairs again. Its edits
 # (flow/top/eco_round2.tcl) rename the scan output buffers, whose names
 # sign-off's power analysis could not match, buffer the inputs that met logic
 # directly, and split the clock nets whose sinks spread too far.
-TOP_ECO_SLEW_MARGIN := 20
+# No slew margin at the top: with 20% the repairs inserted 266 buffers at the
+# drivers, and after the route 215 load pins on 20 of their new nets read up to
+# 647 ps (the nets ran up to three times their span; runs/vcp_top_route.rst).
+TOP_ECO_SLEW_MARGIN :=
 TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
   ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \

@@ -6,7 +6,8 @@
 # The slow pins hang on leaf nets of the register and decoder trees whose
 # sinks spread 80 to 160 um along the tiles' row (the tree builder's clusters
 # of up to 30 sinks within 50 um stretched once the trim buffers and the wire
-# repair's buffers joined them), and on the SRAMs' clock buffers (60 to 63 ps).
+# repair's buffers joined them), and on four of the SRAMs' clock buffers (60
+# to 63 ps).
 # The edits below are rules on the loaded database, not lists of its names,
 # so that they apply to a rebuilt top as well.
 
@@ -103,22 +104,9 @@ foreach split [lsort -index 0 $splits] {
 }
 puts "clock_edits: $count leaf nets split"
 
-# The SRAMs' clock buffers (BUFx6f from the tree stage, one SRAM clock pin
-# and its balancing load each): 60 to 63 ps at TT. Each takes a BUFx12f, all
-# alike, so that they stay equal.
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clock_sram_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    clock_edit_changed [$iterm getNet]
-  }
-  $inst swapMaster $sram_master
-  incr count
-}
-if {$count != 18} {
-  error "clock_edits: $count SRAM clock buffers, 18 expected"
-}
-puts "clock_edits: 18 SRAM clock buffers now BUFx12f_ASAP7_75t_L"
+# The SRAMs' clock buffers (BUFx6f, 60.3 to 63.4 ps at TT on four of them)
+# stay as they are. Swapped for BUFx12f in a first run of this round, they
+# took their input nets with them into the router, whose new route of
+# clknet_1_0_2_clock_srams_net had 50.8 fF of wire against 29.8 fF and 313 ps
+# of slew at FF: the FIFO macros' clock came 61 ps later and their write data
+# missed hold by 56.8 ps (runs/vcp_top_route.rst).
