@@ -13,10 +13,6 @@
 # ECO_GRT_ADJUSTMENT (layer and value pairs), ECO_HOLD_MARGIN, ECO_THREADS and
 # ECO_FILL_CELLS are the level's settings; ECO_FREE_PORTS are inputs under
 # case analysis that repair_design sees free, as in the level's other stages.
-# ECO_MAX_FANOUT, when set, is a fanout limit for repair_design in this session
-# only (the constraints set none): repair_design judges slew at the drivers,
-# and a net of 30 to 60 loads spread over 50 um read 390 ps at its far loads
-# after extraction with 38 ps at its driver.
 #
 # When there is something to fix, this session stops before the detailed route
 # and writes ECO_REPORT_unrouted.odb; flow/common/eco_route.tcl routes it and
@@ -110,10 +106,6 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $edits eq ""} {
   set free_ports [get_ports -quiet $::env(ECO_FREE_PORTS)]
   if {[llength $free_ports] > 0} {
     unset_case_analysis $free_ports
-  }
-  set max_fanout [eco_setting ECO_MAX_FANOUT ""]
-  if {$max_fanout ne ""} {
-    set_max_fanout $max_fanout [current_design]
   }
   if {$slew_margin ne ""} {
     repair_design -slew_margin $slew_margin
