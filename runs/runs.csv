@@ -43,3 +43,6 @@ vcp_top_eco2_stopped,2026-12-21,7e675e5,vcp_top,eco,,,,,21124,,,,second round wi
 vcp_tile_eco2_stopped_again,2026-12-21,b69e632,vcp_tile,eco,,,,,1665,,,,second round again on 7 threads; same DRT-1231; second attempt 16849 5349 4734 2214 1805 1695 1665; stopped as stalled
 vcp_top_signoff_first,2026-12-21,cdb3578,vcp_top,signoff,-0.0201,,-0.0209,,,4612.5,,,SIGNOFF FAIL 19 passed; drc passes; lvs wells (tool row); power and ir stopped on four instance names; equiv and rtl on tile scan inputs
 vcp_top_own_checks,2026-12-21,cdb3578,vcp_top,own_checks,-0.0201,-0.2389,-0.0113,,,,,,flat timing fails; skew 204.7 ps and insertion 750.5 ps at SS; SLVT 1.19%; idle over load 12.82%; scan shift 17 of 17
+vcp_top_eco2_margin,2026-12-21,68fc979,vcp_top,eco,-0.0403,-0.1830,-0.0568,,0,,,,second round first run: 20% slew margin and SRAM clock buffers swapped; routed in its own session; 266 slew 3 setup 84 hold buffers; 8425 nets; 36.7 min; 215 slew misses up to 647 ps; clock pins over 60 ps at SS 310 to 52
+vcp_top_eco2,2026-12-21,850c7a9,vcp_top,eco,-0.0165,-0.0322,-0.0359,,0,,,,second round: 4 names 11 port buffers 39 leaf clock splits; 3 slew 3 setup 79 hold buffers; 1947 nets; routed clean first attempt; 145 slew misses on 12 buffered nets; clock pins over 60 ps at SS 45
+vcp_top_eco3_stopped,2026-12-21,f0f29f3,vcp_top,eco,,,,,,,,,"third round (repairs only, fanout limit 24): 567 buffers in 424 nets; 16590 nets to route; stopped before the route; flow back to two rounds"
