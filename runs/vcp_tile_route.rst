@@ -547,3 +547,30 @@ global route then routes the freed nets and the 1,001 repaired ones afresh. The 
 passes, and the second starts from 16,849, so the retry throws away most of the first attempt's work. Not yet tried:
 a retry that keeps the first attempt's wires and frees only the named pin's cell, or hold buffers kept a site
 away from the register-file's scan inputs. The tile that the top reads is still the first round's.
+
+Second ECO round, each router attempt in a session of its own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause found: the retry ran its second ``detailed_route`` in the session of the stopped one. There, the second
+attempt began at 16,849 markers against the first attempt's 7,283 (the top's at 39,025 against 28,247), for 95 more
+nets. Since ``53e9d17`` the round stops before the route and writes ``eco2_unrouted.odb`` with its guides;
+``flow/common/eco_route.tcl`` routes it, each attempt in a new session (``flow/common/eco_round.sh``): the changed
+nets; then also the nets around each pin that an attempt found without access; then every wire from the guides.
+
+Run by hand with make's command lines of the round (``flow/common/eco_round.sh``, extraction, checks) at ``53e9d17``
+in the tile's own build folder, on the first round's database, from 07:56, router on 7 threads (beside the top's
+rounds on 8, later the top's sign-off run, flat timing and power scripts):
+
+.. code-block:: text
+
+   eco: setup -9.666711914037512 ps, hold 3.845410116820616 ps, 5 slew or capacitance violations
+   clock_edits: eco_clock_intake, clkload6 and clkbuf_2_2_0_pipe_clk_regs moved, eco_clock_execute1, eco_clock_permute
+   eco: 1001 nets to route again
+   attempt 1: 7283, 1480, then DRT-1231 at u_regfile.g_vector[6].g_element[2].element[12]/SI (08:48)
+   eco_route: retry in a new session
+   eco_route: attempt 2, 95 more nets freed around 1 pins without access
+   attempt 2: 8380, 1666, 1238, 268, 143, 107, 83, 55, 55, ...
+
+In a session of its own the second attempt began at 8,380 markers, near the first attempt's 7,283, and passed the
+third pass where the first had stopped. From the eighth pass on it holds at 55 markers, with passes of about 40
+minutes on the shared machine.

@@ -1,6 +1,103 @@
 vcp_top sign-off
 ================
 
+Run on the second ECO round's database
+--------------------------------------
+
+``signoff run signoff/vcp_top.toml --record -j 8`` at ``a3200cc`` (2026-12-21, 10:10 to 10:46), on the database
+of the second ECO round (``850c7a9``, routed in its own session, ``runs/vcp_top_route.rst``), streamed by the
+stage's command line (``flow/top/stream.py``), with the routed tile's first-round views and GDS. The first ECO
+round's database and the top's route below it are those of the first complete run (below). Picture of the final
+top (``runs/vcp_top_final.png``; tiles light blue, register-file macros dark blue, cells orange, clock buffers
+red):
+
+.. image:: vcp_top_final.png
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcp_top (not signed off): 19 passed; failed: power, parasitics, slack, electrical; open: equiv,
+   rtl, ir, lvs, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   FAIL  parasitics   fail pending/*: nothing fails under the pending row vcp_top:parasitics:*: remove the row
+   FAIL  power        fail pending/*: nothing fails under the pending row vcp_top:power: remove the row
+   FAIL  electrical   fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+                      fail slew/func/SS: 144 pins over; worst _20153_/A2 0.3819 ns (at most 0.32)   (TT 105, FF 120)
+   FAIL  slack        fail setup/func/SS: -0.016489 ns, u_decoder.packing to u_decoder.u_survivor.frame_step[14];
+                           5 of 12801 endpoints miss
+                      fail hold/func/FF: -0.035874 ns, load_rdata[77] to stage[4].u_fifo.tile_stall/SI;
+                           10 of 12790 endpoints miss   (TT -0.026705, SS -0.01289)
+                      fail hold/shift/FF: -0.048466 ns, core_rst_n to u_core_reset_sync.meta/D; 11 of 12792
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.11342 ns (at most 0.05555), u_core_reset_sync.meta at 0.7122,
+                           mean 0.5988; 2 of 277 port registers over
+                      slew/func/TT: 190.16 ps (at most 60), stage[4].u_fifo.tile_stall/CLK; 7 of 5031 pins over
+   OPEN  ir           drop/VDD: 4.0854 % (at most 2), 28.6 mV at stage[7].u_fifo.u_memory_low.u_macro (535.756, 91.68)
+                      drop/VSS: 4.9484 % (at most 2), 34.6 mV at stage[7].u_fifo.u_memory_high.u_macro (544.126, 91.68)
+   OPEN  equiv, rtl   macros: 16 of 3916 macro inputs differ: u_tile_7/scan_in[0], ...
+   OPEN  lvs          wells: 944 n-wells reach no tap (the 'tool:' row; the other six items pass)
+   OPEN  levels       vcp_tile: build/signoff/vcp_tile/report.json says FAIL
+   PASS  drc (2115 s), mutants (1976 s), gatesim, macros, routing, sdc, constrained, exceptions, corners, bench,
+         coverage, grid, placement, crossings, design, structure, size, lock, goals
+
+Against the first complete run:
+
+- Parasitics, power and IR now run on every net (the four scan output buffers renamed); their pending rows failed
+  only because nothing failed under them, and are removed. Power: 130.9 mW in all (TT, the workload), of which
+  127.6 mW are macros (``macro_power_mw``); the 18 register files alone come to 89.5 mW by their Liberty (about
+  5.0 mW each, ``power/instances.tsv``). The run notes that each tile counts with the 1.267 mW of its own run; the
+  rest of the macro figure was not broken down further.
+- The 11 input port buffers pass ``port_buffers``.
+- Clock pins over 60 ps at TT: 205 to 7 (worst 234.4 to 190.2 ps).
+- Setup at SS -20.1 to -16.5 ps; slew misses 172 to 144 at SS.
+- Worse: hold in the functional mode (-0.65 to -35.9 ps at FF) and the shift mode (-20.9 to -48.5 ps), and the
+  port skew (63.5 to 113.4 ps): the leaf splits moved the clocks of ``stage[4].u_fifo.tile_stall`` and of the core
+  reset synchronizer later once routed, after the round's repairs had judged them on estimates.
+- Measured for the first time: static IR drop 4.09% on VDD and 4.95% on VSS against 2%, at the two FIFO macros of
+  stage 7 at the east end of the spine. Open, with its row; the grid over the macros is to be reworked.
+- The LVS well item, tried again with signoff 1.6d: the same 944 n-wells, the same points inside ``u_tile_7``. The
+  'tool:' row stays.
+
+With the pending rows brought up to date, ``signoff run signoff/vcp_top.toml --only slack,electrical,clocks,ir,
+power,parasitics,equiv,rtl,lvs,levels --out build/signoff/vcp_top_pending -j 6`` (10:48 to 11:01):
+
+.. code-block:: text
+
+   PASS  parasitics, power
+   OPEN  electrical, slack, equiv, clocks, rtl, lvs, ir, levels
+   SIGNOFF PARTIAL vcp_top (not signed off): 2 passed; open: equiv, rtl, ir, lvs, slack, clocks, electrical, levels
+
+So every miss of the top stands under a row of ``signoff/pending``; a whole run with these rows was not repeated.
+
+The project's scripts on this run's outputs (the tile's from its first-round run), at ``a3200cc``:
+
+.. code-block:: text
+
+   make flat-timing   (772 s, 2 jobs of 2 threads)
+   FIGURE flat_setup_wns_ns_func_SS -0.0165   FIGURE flat_setup_tns_ns_func_SS -0.2501
+   FIGURE flat_hold_wns_ns_func_SS -0.0129    FIGURE flat_hold_wns_ns_func_TT -0.0267
+   FIGURE flat_hold_wns_ns_func_FF -0.0359    FIGURE flat_hold_tns_ns_func_FF -0.3858
+   FIGURE flat_hold_wns_ns_shift_FF -0.0359   FIGURE flat_hold_tns_ns_shift_FF -0.4174
+   flat_timing: FAIL: setup at SS in func -0.0165 ns, hold at SS in func -0.0129 ns, ... hold at FF in shift -0.0359 ns
+   shift/FF/hold_ends.rpt: stage[4].u_fifo.tile_stall/SI -35.87, stage[4].u_fifo.capture_valid/SI -33.58,
+                           u_core_reset_sync.meta/D -31.65, u_crossbar.destination[4].valid/SI -22.64,
+                           u_tile_5/u_queue.arrival_data[107]/D -13.64, u_tile_2/... -11.46, u_tile_3/... -10.88
+
+   make clock-skew
+   clock_tree: FAIL: skew at SS 0.2166 ns, insertion at SS 0.7622 ns, skew at TT 0.1762 ns, skew at FF 0.1587 ns
+               (limits 0.1 and 0.6 ns); insertion 0.5909 ns at TT, 0.4988 ns at FF; 44,486 sinks
+
+   make vt-share
+   FIGURE slvt_share_pct_vcp_top 1.21    (400 of 33,091 cells)
+   vt_share: PASS: SLVT share at most 32% in every level
+
+   make scan-shift-top   (Icarus, 10:10 to about 11:05)
+   SCAN SHIFT PASS 17 chains   (2,778 to 2,780 cycles through the tiles, 107 on the ring chain)
+
+Flat setup TNS (-250.1 ps) adds the tiles' own misses (-9.7 ps worst in each) to the top's. The flat timing reads the
+core reset input's shift-mode hold at -31.7 ps where sign-off reads -48.5 ps at the same
+port; the cause of the difference was not looked into. The tiles' intake registers still miss hold from the top by 10.9 to 13.6 ps
+(first ECO round: 11.3 ps).
+
+
 First complete run
 ------------------
 

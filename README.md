@@ -28,20 +28,21 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
 | Top setup and hold at global route, on the routed tile's views | no negative slack | before repair setup -91.2 ps, hold -51.1 ps at SS and -55.8 ps at FF (23 setup and 713 hold endpoints); after repair setup -9.1 ps, hold +2.5 ps at SS and -5.2 ps at FF (3 endpoints each), with M2 0.3 and M3 0.2 held back | `make top-grt`, `runs/vcp_top_route.rst` | `b69e632` |
 | Top detailed route | no marker | 0 markers after 15 passes (67 min on 8 threads; 278 left after 16 passes and 4 h with 5% held back on M2) | `make top-route`, `runs/vcp_top_route.rst` | `b69e632` |
-| Top setup and hold, routed, extracted, after the first ECO round | no negative slack | before setup -57.5 ps, hold -15.1 ps, 212 slew misses; after setup -20.1 ps, hold -0.7 ps, 173 slew misses (a second round with a 20% slew margin has not yet routed to its end) | `make top-final` (first round), `runs/vcp_top_route.rst` | `0361f10` |
+| Top setup and hold, routed, extracted, after the first ECO round | no negative slack | before setup -57.5 ps, hold -15.1 ps, 212 slew misses; after setup -20.1 ps, hold -0.7 ps, 173 slew misses | `make top-final` (first round), `runs/vcp_top_route.rst` | `0361f10` |
+| Top setup and hold, routed, extracted, after the second ECO round | no negative slack | setup -16.5 ps (TNS -32.2 ps), hold -35.9 ps at FF (11 endpoints), 145 slew misses; clock pins over 60 ps at SS 310 to 45 (first run, with a 20% slew margin and the SRAM clock buffers swapped: setup -40.3 ps, hold -56.8 ps, 215 slew misses) | second round of `make top-final` by its command lines, `runs/vcp_top_route.rst` | `850c7a9` |
 | Tile detailed route | no marker | 0 markers after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, after the ECO | no negative slack | setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `b27bd85` |
-| Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | setup -20.1 ps at SS (func, TNS -238.9 ps); hold -11.3 ps at FF (func and shift, tile intake registers), -5.2 ps at SS and -3.4 ps at TT (shift) | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `cdb3578` |
+| Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | setup -16.5 ps at SS (func, TNS -250.1 ps with the tiles' own misses); hold -35.9 ps at FF, -26.7 ps at TT, -12.9 ps at SS, the same path in both modes (first ECO round: setup -20.1 ps, hold -11.3 ps) | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps (tree stage); 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `1b5d9c8`; `b27bd85` |
-| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | skew 204.7 ps and insertion 750.5 ps at SS, 173.2 / 588.2 ps at TT, 158.5 / 498.6 ps at FF (44,486 sinks) | `make clock-skew`, `runs/vcp_top_signoff.rst` | `cdb3578` |
-| SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.19% (389 of 32,777), both sign-off netlists | `make vt-share` | `b27bd85`; `cdb3578` |
+| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | skew 216.6 ps and insertion 762.2 ps at SS, 176.2 / 590.9 ps at TT, 158.7 / 498.8 ps at FF (44,486 sinks; first ECO round 204.7 / 750.5 ps at SS) | `make clock-skew`, `runs/vcp_top_signoff.rst` | `a3200cc` |
+| SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.21% (400 of 33,091, second ECO round), both sign-off netlists | `make vt-share` | `b27bd85`; `a3200cc` |
 | Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (drc, crossings, gatesim, mutants, coverage, grid, routing, sdc and the rest); equiv, rtl, power, ir, lvs, parasitics, slack, clocks, electrical and levels fail, each with its row in `signoff/pending` | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `cdb3578` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on the second ECO round: 19 checks pass (drc, mutants, gatesim, macros, routing, sdc and the rest), and parasitics and power pass once their stale pending rows are removed; slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (`--only` run: SIGNOFF PARTIAL, every miss open) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
-| Top scan shift | every chain | 17 chains shift through the final top (first ECO round) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `0361f10` |
+| Top scan shift | every chain | 17 chains shift through the final top (second ECO round) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | Idle over full-load power | at most 15% | 12.82% (idle 4.60 mW over load 35.90 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `cdb3578` |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top not measured (sign-off's power analysis stopped on four instance names) | tile and top sign-off runs | `521c6af`; `cdb3578` |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the FIFO macros of stage 7 | tile and top sign-off runs | `521c6af`; `a3200cc` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
 
@@ -71,23 +72,30 @@ Closed: the reference model and its cases, the RTL of both levels at full size, 
 the plan (S1 to S6 in the design review, S6 with its timing check still to run), the testbench (every run passes at
 both levels, and the mutant check passes), constraints for both modes at both levels, the flow to GDS at both levels
 (`make tile-handoff`, `make top-final`), a complete sign-off run at each level, and the project's own scripts on the
-final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 12.82%), and scan
-shift through every chain of both levels (passes).
+final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 12.82% on the first
+ECO round), and scan shift through every chain of both levels (passes).
 
 Open: both sign-off runs end SIGNOFF FAIL, each miss with its row in `signoff/pending`. The tile (first ECO round):
 setup at SS -9.7 ps, shift-mode hold at FF -9.9 ps, port-register skew (its intake branch up to 74.8 ps after the
 mean, against 55.6 ps), 37 slow clock pins at TT and 5 pins over the slew limit (`runs/vcp_tile_signoff.rst`). The
-top (first ECO round, `runs/vcp_top_signoff.rst`): setup -20.1 ps at SS, shift-mode hold -20.9 ps on the reset
-inputs, 172 pins over the slew limit, 11 input ports without a buffer, 205 clock pins over 60 ps at TT, port skew
-63.5 ps, the tiles' scan inputs rewired by the stitch (equiv and rtl), four instance names that stop sign-off's power
-and IR analysis, and the level check, which needs the tile's run to pass. The top's LVS well item counts the tiles'
-own n-wells without their taps; it stands as a 'tool:' row, with the tile's own wells item in its place. The flow's
-second ECO rounds (tile: clock tree edits and a 20% slew margin; top: a 20% slew margin and the renamed buffers)
-have not yet routed to their end: both stalled after the router's retry on a pin without access re-routed every
-touched net (`runs/vcp_tile_route.rst`, `runs/vcp_top_route.rst`). The sign-off runs and scripts above read the first rounds' databases, the top's GDS streamed from that database with the corrected stream script by hand; the committed flow runs the second rounds, so a clean `make signoff` meets those stalls until they are cured. Across the hierarchy, skew is 204.7 ps and
-insertion 750.5 ps at SS against 100 and 600 ps: the tile's own insertion spreads over 127 ps, and the top's registers
-are delayed to the tiles' mean. The bench takes 42 to 53 s on a loaded machine, over the 40 s that the sign-off
-command advises. The design is not signed off.
+top (second ECO round, `runs/vcp_top_signoff.rst`): setup -16.5 ps at SS; hold -35.9 ps at FF on the scan inputs of
+registers whose split leaf clocks came later once routed, and -48.5 ps in the shift mode on the core reset input;
+144 load pins over the slew limit on 12 buffered nets whose drivers are fast (repair_design judges drivers); 7 clock
+pins over 60 ps at TT (205 before); port skew 113.4 ps on the reset synchronizer; static IR drop 4.09% on VDD and
+4.95% on VSS at the east end's FIFO macros, against 2%; the tiles' scan inputs rewired by the stitch (equiv and
+rtl; the stitch that keeps them is in the flow from `68fc979` and takes effect at the next top build); and the
+level check, which needs the tile's run to pass. The top's LVS well item counts the tiles' own n-wells without
+their taps; it stands as a 'tool:' row (seen again with signoff 1.6d), with the tile's own wells item in its place.
+
+The ECO rounds now route in sessions of their own (`flow/common/eco_round.sh`); a retry in the stopped session
+had started from twice the markers. The top's second round routed clean in its first attempt. The tile's second
+round passed the pin that had stopped it, in a second attempt, and was still routing (55 markers, passes of about
+40 minutes) when this was written (`runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
+round's, and a clean `make signoff` waits on that round. The top's sign-off run and scripts read the top's second
+round, run by the stages' command lines on the first round's database (made at `0361f10`, GDS streamed again at
+`cdb3578`). Across the hierarchy, skew is 216.6 ps and insertion 762.2 ps at SS against 100 and 600 ps: the tile's
+own insertion spreads over 127 ps, and the top's registers are delayed to the tiles' mean. The bench takes 42 to
+53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not signed off.
 
 ## Tools
 
