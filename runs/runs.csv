@@ -46,3 +46,5 @@ vcp_top_own_checks,2026-12-21,cdb3578,vcp_top,own_checks,-0.0201,-0.2389,-0.0113
 vcp_top_eco2_margin,2026-12-21,68fc979,vcp_top,eco,-0.0403,-0.1830,-0.0568,,0,,,,second round first run: 20% slew margin and SRAM clock buffers swapped; routed in its own session; 266 slew 3 setup 84 hold buffers; 8425 nets; 36.7 min; 215 slew misses up to 647 ps; clock pins over 60 ps at SS 310 to 52
 vcp_top_eco2,2026-12-21,850c7a9,vcp_top,eco,-0.0165,-0.0322,-0.0359,,0,,,,second round: 4 names 11 port buffers 39 leaf clock splits; 3 slew 3 setup 79 hold buffers; 1947 nets; routed clean first attempt; 145 slew misses on 12 buffered nets; clock pins over 60 ps at SS 45
 vcp_top_eco3_stopped,2026-12-21,f0f29f3,vcp_top,eco,,,,,,,,,"third round (repairs only, fanout limit 24): 567 buffers in 424 nets; 16590 nets to route; stopped before the route; flow back to two rounds"
+vcp_top_signoff_eco2,2026-12-21,a3200cc,vcp_top,signoff,-0.0165,-0.0322,-0.0485,,0,4639.7,,33091,SIGNOFF FAIL 19 passed; parasitics and power pass once stale rows removed (--only run: all misses open); ir 4.09% VDD 4.95% VSS at macros; clock slew 7 pins; lvs wells tool row
+vcp_top_own_checks_eco2,2026-12-21,a3200cc,vcp_top,own_checks,-0.0165,-0.2501,-0.0359,,,,,,flat timing fails; skew 216.6 ps and insertion 762.2 ps at SS; SLVT 1.21%; idle over load 13.30%; scan shift 17 of 17

@@ -52,7 +52,12 @@ Against the first complete run:
   port skew (63.5 to 113.4 ps): the leaf splits moved the clocks of ``stage[4].u_fifo.tile_stall`` and of the core
   reset synchronizer later once routed, after the round's repairs had judged them on estimates.
 - Measured for the first time: static IR drop 4.09% on VDD and 4.95% on VSS against 2%, at the two FIFO macros of
-  stage 7 at the east end of the spine. Open, with its row; the grid over the macros is to be reworked.
+  stage 7 at the east end of the spine. From ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``: the seven lowest
+  VDD points are all register-file macros' pins (0.6714 to 0.6749 V, spread along the spine, not only at the east
+  end); the standard cells' worst is 0.6824 V (2.5%, ``clkbuf_1_0_2_clock_srams_net`` at 195.9, 106.7 um) and
+  14.9 mV on VSS (2.1%); the tiles' pins about 0.6946 V (0.8%). The run feeds each supply over 22 full-height M9
+  straps. Open, with its row: both the macros' connection and the spine's grid need more metal, from the
+  floorplan stage.
 - The LVS well item, tried again with signoff 1.6d: the same 944 n-wells, the same points inside ``u_tile_7``. The
   'tool:' row stays.
 
@@ -91,6 +96,12 @@ The project's scripts on this run's outputs (the tile's from its first-round run
 
    make scan-shift-top   (Icarus, 10:10 to about 11:05)
    SCAN SHIFT PASS 17 chains   (2,778 to 2,780 cycles through the tiles, 107 on the ring chain)
+
+   make power-ratio   (1720 s, 4 threads)
+   power_ratio: load: standard cells 36.1251 mW, macros 89.5023 mW, 99.5% of pins annotated
+   power_ratio: load: tiles 31.5664 mW (u_tile_0 2.246 ... u_tile_6 3.777, u_tile_7 14.797), top 4.5588 mW
+   power_ratio: idle: standard cells 4.8043 mW, macros 89.4849 mW
+   power_ratio: PASS: idle power is 13.30% of full load, measured
 
 Flat setup TNS (-250.1 ps) adds the tiles' own misses (-9.7 ps worst in each) to the top's. The flat timing reads the
 core reset input's shift-mode hold at -31.7 ps where sign-off reads -48.5 ps at the same

@@ -41,7 +41,7 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on the second ECO round: 19 checks pass (drc, mutants, gatesim, macros, routing, sdc and the rest), and parasitics and power pass once their stale pending rows are removed; slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (`--only` run: SIGNOFF PARTIAL, every miss open) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
 | Top scan shift | every chain | 17 chains shift through the final top (second ECO round) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `a3200cc` |
-| Idle over full-load power | at most 15% | 12.82% (idle 4.60 mW over load 35.90 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `cdb3578` |
+| Idle over full-load power | at most 15% | 13.30% (idle 4.80 mW over load 36.13 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; second ECO round; 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the FIFO macros of stage 7 | tile and top sign-off runs | `521c6af`; `a3200cc` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
@@ -72,8 +72,8 @@ Closed: the reference model and its cases, the RTL of both levels at full size, 
 the plan (S1 to S6 in the design review, S6 with its timing check still to run), the testbench (every run passes at
 both levels, and the mutant check passes), constraints for both modes at both levels, the flow to GDS at both levels
 (`make tile-handoff`, `make top-final`), a complete sign-off run at each level, and the project's own scripts on the
-final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 12.82% on the first
-ECO round), and scan shift through every chain of both levels (passes).
+final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 13.30% on the
+second ECO round), and scan shift through every chain of both levels (passes).
 
 Open: both sign-off runs end SIGNOFF FAIL, each miss with its row in `signoff/pending`. The tile (first ECO round):
 setup at SS -9.7 ps, shift-mode hold at FF -9.9 ps, port-register skew (its intake branch up to 74.8 ps after the
