@@ -20,7 +20,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco top-gds top-final top-route-picture
+.PHONY: top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-gds top-final top-route-picture
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -256,8 +256,16 @@ TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_FREE_PORTS="scan_en test_mode"
 TOP_ECO1_ENV = $(TOP_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
-TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2 ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   ECO_EDIT_TCL=$(TOP_FLOW)/eco_round2.tcl
+# The third round repairs on the second one's extraction: the second round's
+# clock edits moved some sinks' clocks once routed (hold -35.9 ps at FF on 11
+# endpoints, estimated clean). Its edit (flow/top/eco_loads.tcl) buffers the
+# loads of nets whose load pins read over the slew limit: repair_design judges
+# slew at the drivers, and 145 load pins on 12 buffered nets read up to 394 ps
+# at SS with 38 ps at a driver (runs/vcp_top_route.rst). A fanout limit of 24
+# for repair_design, tried first, reached 424 nets and left 16,590 to route.
+TOP_ECO3_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco2 ECO_OUTPUT=final ECO_REPORT=eco3 ECO_EDIT_TCL=$(TOP_FLOW)/eco_loads.tcl
 TOP_ECO2_EDITS := $(TOP_FLOW)/eco_round2.tcl $(TOP_FLOW)/eco_names.tcl $(TOP_FLOW)/eco_ports.tcl $(TOP_FLOW)/eco_clock.tcl \
   flow/common/clock_edits.tcl
 TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
@@ -267,9 +275,14 @@ TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
 TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_SLEW_MARGIN)" \
-  --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
+  --output $(TOP_BUILD)/7_eco2.odb --output $(TOP_BUILD)/7_eco2.def --output $(TOP_BUILD)/7_eco2.spef \
   $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
   $(TOP_ECO2_EDITS)
+TOP_ECO3_STAMP = $(TOP_BUILD)/7_eco3.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
+  --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
+  $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.def $(TOP_BUILD)/7_eco2.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_FLOW)/eco_loads.tcl
 
 top-eco1: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
@@ -284,12 +297,12 @@ top-eco1: top-fill
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_3_check.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco.stamp
 
-top-eco: top-eco1
+top-eco2: top-eco1
 	@if $(STAMP) check $(TOP_ECO2_STAMP); then exit 0; fi; set -e; \
-	echo "eco: second round, repairs with a slew margin on the first round's extraction"; \
+	echo "eco: second round, edits and repairs on the first round's extraction"; \
 	$(TOP_ECO2_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round"; \
-	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
+	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=7_eco2 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
 	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_6_check.log); \
 	$(TOP_ECO2_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco2_shift \
 	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_7_check_shift.log); \
@@ -297,6 +310,20 @@ top-eco: top-eco1
 	cat $(TOP_BUILD)/eco2_shift_after.rpt; \
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_6_check.log $(TOP_BUILD)/logs/7_7_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco2.stamp
+
+top-eco: top-eco2
+	@if $(STAMP) check $(TOP_ECO3_STAMP); then exit 0; fi; set -e; \
+	echo "eco: third round, load buffers and repairs on the second round's extraction"; \
+	$(TOP_ECO3_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_8_eco3 || exit 1; \
+	echo "eco: parasitics and timing of the third round"; \
+	$(TOP_ECO3_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_9_extract.log); \
+	$(TOP_ECO3_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_10_check.log); \
+	$(TOP_ECO3_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco3_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_11_check_shift.log); \
+	cat $(TOP_BUILD)/eco3.rpt $(TOP_BUILD)/eco3_after.rpt; \
+	cat $(TOP_BUILD)/eco3_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_10_check.log $(TOP_BUILD)/logs/7_11_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco3.stamp
 
 # GDS streamed from the final DEF, cells kept as instances and the tile's GDS merged as its cell
 TOP_GDS_STAMP = $(TOP_BUILD)/8_gds.stamp --setting "$(TOP_GDS_ALLOW_EMPTY)" --output $(TOP_BUILD)/final.gds \
