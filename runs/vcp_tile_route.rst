@@ -572,5 +572,8 @@ rounds on 8, later the top's sign-off run, flat timing and power scripts):
    attempt 2: 8380, 1666, 1238, 268, 143, 107, 83, 55, 55, ...
 
 In a session of its own the second attempt began at 8,380 markers, near the first attempt's 7,283, and passed the
-third pass where the first had stopped. From the eighth pass on it holds at 55 markers, with passes of about 40
-minutes on the shared machine.
+third pass where the first had stopped. The eighth and ninth passes ended at 55 markers; the tenth was at 30 when
+the run was stopped at 11:37 (passes of about 40 minutes on the shared machine), since it could not reach the tile's
+views, GDS and sign-off run in this session and its cores went to the top's third ECO round. The retry's cause is
+cured; the round's slow end is not yet understood. The tile that the top and sign-off read is still the first
+round's.

@@ -89,8 +89,8 @@ their taps; it stands as a 'tool:' row (seen again with signoff 1.6d), with the 
 
 The ECO rounds now route in sessions of their own (`flow/common/eco_round.sh`); a retry in the stopped session
 had started from twice the markers. The top's second round routed clean in its first attempt. The tile's second
-round passed the pin that had stopped it, in a second attempt, and was still routing (55 markers, passes of about
-40 minutes) when this was written (`runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
+round passed the pin that had stopped it, in a second attempt, and was stopped in its tenth pass at 30 markers
+(passes of about 40 minutes; `runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
 round's, and a clean `make signoff` waits on that round. The top's sign-off run and scripts read the top's second
 round, run by the stages' command lines on the first round's database (made at `0361f10`, GDS streamed again at
 `cdb3578`). Across the hierarchy, skew is 216.6 ps and insertion 762.2 ps at SS against 100 and 600 ps: the tile's
