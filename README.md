@@ -30,6 +30,7 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top detailed route | no marker | 0 markers after 15 passes (67 min on 8 threads; 278 left after 16 passes and 4 h with 5% held back on M2) | `make top-route`, `runs/vcp_top_route.rst` | `b69e632` |
 | Top setup and hold, routed, extracted, after the first ECO round | no negative slack | before setup -57.5 ps, hold -15.1 ps, 212 slew misses; after setup -20.1 ps, hold -0.7 ps, 173 slew misses | `make top-final` (first round), `runs/vcp_top_route.rst` | `0361f10` |
 | Top setup and hold, routed, extracted, after the second ECO round | no negative slack | setup -16.5 ps (TNS -32.2 ps), hold -35.9 ps at FF (11 endpoints), 145 slew misses; clock pins over 60 ps at SS 310 to 45 (first run, with a 20% slew margin and the SRAM clock buffers swapped: setup -40.3 ps, hold -56.8 ps, 215 slew misses) | second round of `make top-final` by its command lines, `runs/vcp_top_route.rst` | `850c7a9` |
+| Top setup and hold, routed, extracted, after the third ECO round | no negative slack | setup -4.8 ps (TNS -9.6 ps), hold -11.6 ps at FF, 31 slew misses; shift-mode hold on the core reset input -44.3 ps | third round of `make top-final` by its command lines, `runs/vcp_top_route.rst` | `c3a8035` |
 | Tile detailed route | no marker | 0 markers after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, after the ECO | no negative slack | setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `b27bd85` |
