@@ -1,6 +1,35 @@
 vcp_top sign-off
 ================
 
+Run on the third ECO round's database
+-------------------------------------
+
+``signoff run signoff/vcp_top.toml --record -j 12`` at ``cf4a67e`` (2026-12-21, 12:31 to 12:57), on the database of
+the third ECO round (``c3a8035``: load buffers on the 12 nets with slow loads, then repairs; ``runs/vcp_top_route.rst``),
+streamed by the stage's command line, with the routed tile's first-round views and GDS, and the pending rows of
+the second round's run. The first verdict of a whole run with every miss open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vcp_top (not signed off): 21 passed; open: equiv, rtl, ir, lvs, slack, clocks, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  electrical   slew/func/SS: 31 pins over; worst eco_load_10_1/A 0.3841 ns (at most 0.32)   (TT 2, FF 2)
+   OPEN  slack        setup/func/SS: -0.004775 ns, u_crossbar.result_decoded to out_data[1]; 3 of 12801 endpoints
+                      hold/func/FF: -0.011552 ns, load_rdata[77] to stage[4].u_fifo.tile_stall/SI; 2 of 12790
+                      hold/shift/TT: -0.019418 ns and hold/shift/FF: -0.046717 ns, core_rst_n to u_core_reset_sync.meta/D
+                      (32 of 36 items pass: hold at SS and TT in the functional mode now pass)
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.11127 ns (at most 0.05555), u_core_reset_sync.meta; 2 of 277
+                      slew/func/TT: 188.08 ps (at most 60), stage[4].u_fifo.tile_stall/CLK; 6 of 5031 pins over
+   OPEN  ir           drop/VDD: 4.0854 %, drop/VSS: 4.9484 % (at most 2), at the stage 7 FIFO macros (unchanged)
+   OPEN  equiv, rtl   macros: the 16 tile scan_in pins
+   OPEN  lvs          wells: the 944 n-wells inside the tiles (the 'tool:' row)
+   OPEN  levels       vcp_tile: build/signoff/vcp_tile/report.json says FAIL
+   PASS  drc (1551 s), mutants (1239 s), parasitics, power, gatesim, macros, routing, sdc, constrained, exceptions,
+         corners, bench, coverage, grid, placement, crossings, design, structure, size, lock, goals
+
+The pending rows were then brought to this run's figures (the rows' keys did not change).
+
 Run on the second ECO round's database
 --------------------------------------
 

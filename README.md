@@ -39,11 +39,11 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | skew 216.6 ps and insertion 762.2 ps at SS, 176.2 / 590.9 ps at TT, 158.7 / 498.8 ps at FF (44,486 sinks; first ECO round 204.7 / 750.5 ps at SS) | `make clock-skew`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.21% (400 of 33,091, second ECO round), both sign-off netlists | `make vt-share` | `b27bd85`; `a3200cc` |
 | Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
-| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on the second ECO round: 19 checks pass (drc, mutants, gatesim, macros, routing, sdc and the rest), and parasitics and power pass once their stale pending rows are removed; slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (`--only` run: SIGNOFF PARTIAL, every miss open) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `a3200cc` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN on the third ECO round: 21 checks pass (drc, mutants, gatesim, parasitics, power, macros, routing, sdc and the rest); slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (second round: SIGNOFF FAIL, 19 pass) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
 | Top scan shift | every chain | 17 chains shift through the final top (second ECO round) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `a3200cc` |
 | Idle over full-load power | at most 15% | 13.30% (idle 4.80 mW over load 36.13 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; second ECO round; 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `a3200cc` |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the FIFO macros of stage 7 | tile and top sign-off runs | `521c6af`; `a3200cc` |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the register-file macros' pins (standard cells 2.5%), second and third ECO rounds alike | tile and top sign-off runs | `521c6af`; `cf4a67e` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
 
@@ -76,25 +76,26 @@ both levels, and the mutant check passes), constraints for both modes at both le
 final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 13.30% on the
 second ECO round), and scan shift through every chain of both levels (passes).
 
-Open: both sign-off runs end SIGNOFF FAIL, each miss with its row in `signoff/pending`. The tile (first ECO round):
-setup at SS -9.7 ps, shift-mode hold at FF -9.9 ps, port-register skew (its intake branch up to 74.8 ps after the
-mean, against 55.6 ps), 37 slow clock pins at TT and 5 pins over the slew limit (`runs/vcp_tile_signoff.rst`). The
-top (second ECO round, `runs/vcp_top_signoff.rst`): setup -16.5 ps at SS; hold -35.9 ps at FF on the scan inputs of
-registers whose split leaf clocks came later once routed, and -48.5 ps in the shift mode on the core reset input;
-144 load pins over the slew limit on 12 buffered nets whose drivers are fast (repair_design judges drivers); 7 clock
-pins over 60 ps at TT (205 before); port skew 113.4 ps on the reset synchronizer; static IR drop 4.09% on VDD and
-4.95% on VSS at the east end's FIFO macros, against 2%; the tiles' scan inputs rewired by the stitch (equiv and
-rtl; the stitch that keeps them is in the flow from `68fc979` and takes effect at the next top build); and the
-level check, which needs the tile's run to pass. The top's LVS well item counts the tiles' own n-wells without
-their taps; it stands as a 'tool:' row (seen again with signoff 1.6d), with the tile's own wells item in its place.
+Open: the tile's sign-off run ends SIGNOFF FAIL and the top's SIGNOFF OPEN, each miss with its row in
+`signoff/pending`. The tile (first ECO round): setup at SS -9.7 ps, shift-mode hold at FF -9.9 ps, port-register skew
+(its intake branch up to 74.8 ps after the mean, against 55.6 ps), 37 slow clock pins at TT and 5 pins over the slew
+limit (`runs/vcp_tile_signoff.rst`). The top (third ECO round, `runs/vcp_top_signoff.rst`): setup -4.8 ps at SS
+(3 endpoints); hold -11.6 ps at FF on two scan inputs whose split leaf clocks came later once routed, and -46.7 ps
+in the shift mode on the core reset input; 31 load pins over the slew limit at SS (2 at TT), the worst at two new
+buffers that stand at a single slow load; 6 clock pins over 60 ps at TT (205 before the second round); port skew
+111.3 ps on the reset synchronizer; static IR drop 4.09% on VDD and 4.95% on VSS at the register-file macros' pins,
+against 2% (standard cells 2.5%); the tiles' scan inputs rewired by the stitch (equiv and rtl; the stitch that keeps
+them is in the flow from `68fc979` and takes effect at the next top build); and the level check, which needs the
+tile's run to pass. The top's LVS well item counts the tiles' own n-wells without their taps; it stands as a 'tool:'
+row (seen again with signoff 1.6d), with the tile's own wells item in its place.
 
 The ECO rounds now route in sessions of their own (`flow/common/eco_round.sh`); a retry in the stopped session
-had started from twice the markers. The top's second round routed clean in its first attempt. The tile's second
+had started from twice the markers. The top's second and third rounds routed clean in their first attempts. The tile's second
 round passed the pin that had stopped it, in a second attempt, and was stopped in its tenth pass at 30 markers
 (passes of about 40 minutes; `runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
-round's, and a clean `make signoff` waits on that round. The top's sign-off run and scripts read the top's second
-round, run by the stages' command lines on the first round's database (made at `0361f10`, GDS streamed again at
-`cdb3578`). Across the hierarchy, skew is 216.6 ps and insertion 762.2 ps at SS against 100 and 600 ps: the tile's
+round's, and a clean `make signoff` waits on that round. The top's sign-off run reads the top's third round, and
+the scripts its second or third round as the table says; the second and third rounds were run by the stages'
+command lines on the first round's database (made at `0361f10`, GDS streamed again at `cdb3578`). Across the hierarchy, skew is 216.6 ps and insertion 762.2 ps at SS against 100 and 600 ps: the tile's
 own insertion spreads over 127 ps, and the top's registers are delayed to the tiles' mean. The bench takes 42 to
 53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not signed off.
 
