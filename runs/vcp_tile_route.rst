@@ -540,7 +540,7 @@ after two). The retry freed 95 more nets, and the second attempt's markers after
 
 with passes of 10 to 25 minutes. After the seventh pass the markers were spread over M1 to M5 (435 metal spacing and
 183 ``eolKeepOut`` on M2, 107 shorts and 127 ``eolKeepOut`` on M4). It was stopped at 05:28, since it had nearly stalled
-and its result could not have reached a sign-off run in this session, and its cores went to the top's second ECO round.
+and its result could not have reached a sign-off run in the time left, and its cores went to the top's second ECO round.
 
 Cause, as far as read: the retry frees the wires of every net within 1 um of the named pin, and the incremental
 global route then routes the freed nets and the 1,001 repaired ones afresh. The first attempt was at 1,480 markers after two
@@ -574,6 +574,6 @@ rounds on 8, later the top's sign-off run, flat timing and power scripts):
 In a session of its own the second attempt began at 8,380 markers, near the first attempt's 7,283, and passed the
 third pass where the first had stopped. The eighth and ninth passes ended at 55 markers; the tenth was at 30 when
 the run was stopped at 11:37 (passes of about 40 minutes on the shared machine), since it could not reach the tile's
-views, GDS and sign-off run in this session and its cores went to the top's third ECO round. The retry's cause is
+views, GDS and sign-off run in the time left, and its cores went to the top's third ECO round. The retry's cause is
 cured; the round's slow end is not yet understood. The tile that the top and sign-off read is still the first
 round's.
