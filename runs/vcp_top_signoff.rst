@@ -30,6 +30,25 @@ the second round's run. The first verdict of a whole run with every miss open:
 
 The pending rows were then brought to this run's figures (the rows' keys did not change).
 
+The project's scripts on this run's outputs (the tile's from its first-round run), at ``eb023f3``:
+
+.. code-block:: text
+
+   make flat-timing OWN_FLAT_JOBS=3 OWN_FLAT_THREADS=2   (575 s)
+   flat_timing: FAIL: setup at SS in func -0.0097 ns, hold at TT in shift -0.0043 ns, hold at FF in func -0.0116 ns,
+                hold at FF in shift -0.0294 ns
+   func/FF/hold_ends.rpt: stage[4].u_fifo.tile_stall/SI -11.55, u_tile_2/u_queue.arrival_data[107]/D -10.23,
+                          u_tile_5/request_data[14]/D -10.18, u_tile_3/... -9.72, u_tile_5/... -7.07, u_tile_7/... -6.95
+   shift/FF/hold_ends.rpt: u_core_reset_sync.meta/D -29.39
+
+   make clock-skew
+   clock_tree: FAIL: skew at SS 0.2143 ns, insertion at SS 0.7597 ns, skew at TT 0.1740 ns, skew at FF 0.1572 ns
+               (insertion 0.5887 ns at TT, 0.4973 ns at FF)
+
+   make vt-share
+   FIGURE slvt_share_pct_vcp_top 1.21    (401 of 33,158 cells)
+   vt_share: PASS
+
 Run on the second ECO round's database
 --------------------------------------
 

@@ -34,10 +34,10 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Tile detailed route | no marker | 0 markers after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup -16.9 ps, hold -24.3 ps, 22 slew misses | `runs/vcp_tile_route.rst` | `affd12e` |
 | Tile setup and hold, routed, extracted, after the ECO | no negative slack | setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `b27bd85` |
-| Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | setup -16.5 ps at SS (func, TNS -250.1 ps with the tiles' own misses); hold -35.9 ps at FF, -26.7 ps at TT, -12.9 ps at SS, the same path in both modes (first ECO round: setup -20.1 ps, hold -11.3 ps) | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `a3200cc` |
+| Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | third ECO round: setup -9.7 ps at SS (func, TNS -227.5 ps with the tiles' own misses); hold -11.6 ps at FF in func, -29.4 ps at FF and -4.3 ps at TT in shift (the core reset input); second round: setup -16.5 ps, hold -35.9 ps | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `cf4a67e`; `a3200cc` |
 | core_clk insertion inside the tile | plan 250 ps | 326 to 391 ps at SS, mean 363 ps (tree stage); 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `1b5d9c8`; `b27bd85` |
-| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | skew 216.6 ps and insertion 762.2 ps at SS, 176.2 / 590.9 ps at TT, 158.7 / 498.8 ps at FF (44,486 sinks; first ECO round 204.7 / 750.5 ps at SS) | `make clock-skew`, `runs/vcp_top_signoff.rst` | `a3200cc` |
-| SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.21% (400 of 33,091, second ECO round), both sign-off netlists | `make vt-share` | `b27bd85`; `a3200cc` |
+| core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | third ECO round: skew 214.3 ps and insertion 759.7 ps at SS, 174.0 / 588.7 ps at TT, 157.2 / 497.3 ps at FF (44,486 sinks; first round 204.7 / 750.5 ps at SS) | `make clock-skew`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
+| SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.21% (401 of 33,158, third ECO round), both sign-off netlists | `make vt-share` | `b27bd85`; `cf4a67e` |
 | Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN on the third ECO round: 21 checks pass (drc, mutants, gatesim, parasitics, power, macros, routing, sdc and the rest); slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (second round: SIGNOFF FAIL, 19 pass) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
@@ -95,7 +95,7 @@ round passed the pin that had stopped it, in a second attempt, and was stopped i
 (passes of about 40 minutes; `runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
 round's, and a clean `make signoff` waits on that round. The top's sign-off run reads the top's third round, and
 the scripts its second or third round as the table says; the second and third rounds were run by the stages'
-command lines on the first round's database (made at `0361f10`, GDS streamed again at `cdb3578`). Across the hierarchy, skew is 216.6 ps and insertion 762.2 ps at SS against 100 and 600 ps: the tile's
+command lines on the first round's database (made at `0361f10`, GDS streamed again at `cdb3578`). Across the hierarchy, skew is 214.3 ps and insertion 759.7 ps at SS against 100 and 600 ps: the tile's
 own insertion spreads over 127 ps, and the top's registers are delayed to the tiles' mean. The bench takes 42 to
 53 s on a loaded machine, over the 40 s that the sign-off command advises. The design is not signed off.
 
