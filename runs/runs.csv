@@ -51,3 +51,4 @@ vcp_top_own_checks_eco2,2026-12-21,a3200cc,vcp_top,own_checks,-0.0165,-0.2501,-0
 vcp_tile_eco2_sessions,2026-12-21,53e9d17,vcp_tile,eco,,,,,30,,,,second round with router attempts in sessions of their own; attempt 1 7283 1480 then DRT-1231; attempt 2 in a new session 8380 1666 1238 268 143 107 83 55 55 (30 in the tenth pass); stopped at 11:37
 vcp_top_eco3,2026-12-21,c3a8035,vcp_top,eco,-0.0048,-0.0096,-0.0116,,0,,,,"third round: load buffers on 12 nets with slow loads, repairs; 943 nets; 43 min; 31 slew misses; shift-mode hold on the reset input -44.3 ps"
 vcp_top_signoff_eco3,2026-12-21,cf4a67e,vcp_top,signoff,-0.0048,-0.0096,-0.0467,,0,4646.2,,,SIGNOFF OPEN 21 passed; open: equiv rtl ir lvs slack clocks electrical levels; drc 1551 s; ir 4.09% VDD 4.95% VSS unchanged
+vcp_top_own_checks_eco3,2026-12-21,eb023f3,vcp_top,own_checks,-0.0097,-0.2275,-0.0294,,,,,,flat timing fails; skew 214.3 ps and insertion 759.7 ps at SS; SLVT 1.21%; idle over load 13.29%; scan shift 17 of 17

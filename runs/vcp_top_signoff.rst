@@ -49,6 +49,13 @@ The project's scripts on this run's outputs (the tile's from its first-round run
    FIGURE slvt_share_pct_vcp_top 1.21    (401 of 33,158 cells)
    vt_share: PASS
 
+   make scan-shift-top   (Icarus, 12:31 to 13:28)
+   SCAN SHIFT PASS 17 chains
+
+   make power-ratio OWN_POWER_THREADS=6
+   FIGURE stdcell_power_mw_load 36.1234    FIGURE stdcell_power_mw_idle 4.8017
+   power_ratio: PASS: idle power is 13.29% of full load, measured
+
 Run on the second ECO round's database
 --------------------------------------
 

@@ -41,8 +41,8 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN on the third ECO round: 21 checks pass (drc, mutants, gatesim, parasitics, power, macros, routing, sdc and the rest); slack, electrical, clocks, ir, equiv, rtl, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (second round: SIGNOFF FAIL, 19 pass) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
-| Top scan shift | every chain | 17 chains shift through the final top (second ECO round) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `a3200cc` |
-| Idle over full-load power | at most 15% | 13.30% (idle 4.80 mW over load 36.13 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; second ECO round; 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `a3200cc` |
+| Top scan shift | every chain | 17 chains shift through the final top (third ECO round; also the second) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `cf4a67e`; `a3200cc` |
+| Idle over full-load power | at most 15% | 13.29% (idle 4.80 mW over load 36.12 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; third ECO round; 13.30% on the second, 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the register-file macros' pins (standard cells 2.5%), second and third ECO rounds alike | tile and top sign-off runs | `521c6af`; `cf4a67e` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
@@ -73,8 +73,8 @@ Closed: the reference model and its cases, the RTL of both levels at full size, 
 the plan (S1 to S6 in the design review, S6 with its timing check still to run), the testbench (every run passes at
 both levels, and the mutant check passes), constraints for both modes at both levels, the flow to GDS at both levels
 (`make tile-handoff`, `make top-final`), a complete sign-off run at each level, and the project's own scripts on the
-final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 13.30% on the
-second ECO round), and scan shift through every chain of both levels (passes).
+final data: flat timing, skew and insertion, SLVT share (passes), idle over load power (passes, 13.29% on the
+third ECO round), and scan shift through every chain of both levels (passes).
 
 Open: the tile's sign-off run ends SIGNOFF FAIL and the top's SIGNOFF OPEN, each miss with its row in
 `signoff/pending`. The tile (first ECO round): setup at SS -9.7 ps, shift-mode hold at FF -9.9 ps, port-register skew
