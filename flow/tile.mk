@@ -212,7 +212,9 @@ tile-fill: tile-route
 # database on unchanged when nothing fails. The second reads the first one's
 # extraction, makes the tile's clock tree edits (flow/tile/eco_clock.tcl) and
 # repairs again, with a slew margin for nets whose placement estimate reads
-# better than their extraction; its result is checked in both modes.
+# better than their extraction; its repairs read the tester inputs' earliest
+# arrival from the shift mode (flow/tile/eco_hold.sdc), so that their hold is
+# repaired for both modes; its result is checked in both modes.
 TILE_ECO_SLEW_MARGIN := 20
 # The second round routes on threads of its own, so that it can run beside the top's detailed route
 TILE_ECO2_THREADS := 7
@@ -223,6 +225,7 @@ TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tc
 TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
 TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 \
   ECO_EDIT_TCL=flow/tile/eco_clock.tcl ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) ECO_THREADS=$(TILE_ECO2_THREADS)
+TILE_ECO2_REPAIR_SDC := flow/tile/eco_hold.sdc
 TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh \
   flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
@@ -233,7 +236,7 @@ TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ECO2_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN)" \
   --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
   $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
-  $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl flow/tile/eco_clock.tcl
+  $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl flow/tile/eco_clock.tcl $(TILE_ECO2_REPAIR_SDC)
 
 tile-eco1: tile-fill
 	@if $(STAMP) check $(TILE_ECO_STAMP); then exit 0; fi; set -e; \
@@ -251,7 +254,7 @@ tile-eco1: tile-fill
 tile-eco: tile-eco1
 	@if $(STAMP) check $(TILE_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, clock tree edits and repairs on the first round's extraction"; \
-	$(TILE_ECO2_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_4_eco2 || exit 1; \
+	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_ECO2_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round, functional and shift modes"; \
 	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
 	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_6_check.log); \
