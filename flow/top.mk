@@ -255,6 +255,10 @@ TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl
   ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_FREE_PORTS="scan_en test_mode"
+# The repair sessions read flow/top/eco_hold.sdc: the functional constraints with the reset inputs' hold timed
+# as in the shift mode, which the rounds repaired in neither mode before (core_rst_n into its synchronizer
+# -46.7 ps at FF in shift on the third round).
+TOP_ECO_REPAIR_SDC := $(TOP_FLOW)/eco_hold.sdc
 TOP_ECO1_ENV = $(TOP_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1
 TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2 ECO_REPORT=eco2 ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   ECO_EDIT_TCL=$(TOP_FLOW)/eco_round2.tcl
@@ -268,7 +272,7 @@ TOP_ECO2_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2 ECO_REPORT=eco2
 TOP_ECO3_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco2 ECO_OUTPUT=final ECO_REPORT=eco3 ECO_EDIT_TCL=$(TOP_FLOW)/eco_loads.tcl
 TOP_ECO2_EDITS := $(TOP_FLOW)/eco_round2.tcl $(TOP_FLOW)/eco_names.tcl $(TOP_FLOW)/eco_ports.tcl $(TOP_FLOW)/eco_clock.tcl \
   flow/common/clock_edits.tcl
-TOP_ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
+TOP_ECO_SCRIPTS := $(TOP_ECO_REPAIR_SDC) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
   --output $(TOP_BUILD)/7_eco1.odb --output $(TOP_BUILD)/7_eco1.def --output $(TOP_BUILD)/7_eco1.spef \
@@ -289,7 +293,7 @@ top-eco1: top-fill
 	echo "eco: parasitics of the routed database"; \
 	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
 	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
-	$(TOP_ECO1_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco || exit 1; \
+	$(TOP_ECO1_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco || exit 1; \
 	echo "eco: parasitics and timing of the first round"; \
 	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=7_eco1 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_2_extract.log); \
 	$(TOP_ECO1_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_3_check.log); \
@@ -300,7 +304,7 @@ top-eco1: top-fill
 top-eco2: top-eco1
 	@if $(STAMP) check $(TOP_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, edits and repairs on the first round's extraction"; \
-	$(TOP_ECO2_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_4_eco2 || exit 1; \
+	$(TOP_ECO2_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round"; \
 	$(TOP_ECO2_ENV) ECO_EXTRACT_DB=7_eco2 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_5_extract.log); \
 	$(TOP_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_6_check.log); \
@@ -314,7 +318,7 @@ top-eco2: top-eco1
 top-eco: top-eco2
 	@if $(STAMP) check $(TOP_ECO3_STAMP); then exit 0; fi; set -e; \
 	echo "eco: third round, load buffers and repairs on the second round's extraction"; \
-	$(TOP_ECO3_ENV) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_8_eco3 || exit 1; \
+	$(TOP_ECO3_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_8_eco3 || exit 1; \
 	echo "eco: parasitics and timing of the third round"; \
 	$(TOP_ECO3_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_9_extract.log); \
 	$(TOP_ECO3_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_10_check.log); \

@@ -26,16 +26,36 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Bump sites
+# The parent grid is modeled as bump pairs on a 50 um pitch (the specification, Power): in each 50 um cell a
+# VDD and a VSS bump, 25 um apart, in rows 50 um apart, the pair's order swapped from row to row so that
+# each net has a bump every 25 um along a row's neighbours. Each bump's pad is 16 um square; the top's supply
+# pins are the M9 straps under the pads, so that sign-off feeds each net at its bump sites alone.
+set bump_pad 16.0
+set bump_sites(VDD) {}
+set bump_sites(VSS) {}
+foreach row {0 1 2 3} {
+    set swap [expr {$row % 2 ? 25.0 : 0.0}]
+    foreach column {0 1 2 3 4 5 6 7 8 9 10} {
+        set y [expr {17.0 + 50.0 * $row}]
+        lappend bump_sites(VDD) [list [expr {14.5 + $swap + 50.0 * $column}] $y]
+        lappend bump_sites(VSS) [list [expr {39.5 - $swap + 50.0 * $column}] $y]
+    }
+}
+
 # Spine grid and top mesh
-# M8 and M9 straps stand 25 um apart for each net, so that every bump site on the 50 um pitch lands on a strap.
+# M8 and M9 carry power only: 1.6 um straps 1 um apart (the deck's spacing for long edges), so that the
+# register files' current (about 6.5 mW each in sign-off's power, 18 of them in the 46 um spine) spreads
+# from the bump sites without a long run on one strap. With the old mesh (straps 25 um apart for each net,
+# fed at the same bump sites) a trial of the grid alone read 9.1% on VSS; with this one 0.9%.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -50,17 +70,25 @@ define_pdn_grid -name tile -macro -cells vcp_tile -halo {0 0 0 0}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 # SRAM macros
-# Their supply pins run on M4 across the macro, so M5 straps at a fine pitch cross them.
+# Their supply pins run on M4 across the macro. A stack of fine straps over each macro (M5, M6, M7) carries
+# its current straight up to the M8 mesh: with M5 straps alone, down to the core's M6 and M7 straps (10.8 and
+# 12.5 um apart), the macros' pins read the worst drop of the die.
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.44 -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.128 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 
-# Keep the supply pins on the M9 straps only
-# pdngen also makes pins where lower straps and rails meet the die edge, and the parent grid feeds the top
-# from its bumps alone.
+# Keep the supply pins at the bump sites only
+# pdngen makes pins of whole M9 straps and where lower straps and rails meet the die edge; the parent grid
+# feeds the top from its bumps alone. Each pin box is the part of an M9 strap of its net under a bump's pad,
+# and every bump site must find at least one.
+set half [ord::microns_to_dbu [expr {$bump_pad / 2}]]
 foreach net {VDD VSS} {
     set bterm [[ord::get_db_block] findBTerm $net]
     set straps {}
@@ -72,11 +100,30 @@ foreach net {VDD VSS} {
         }
         odb::dbBPin_destroy $bpin
     }
+    set boxes {}
+    foreach site $bump_sites($net) {
+        set x [ord::microns_to_dbu [lindex $site 0]]
+        set y [ord::microns_to_dbu [lindex $site 1]]
+        set found 0
+        foreach strap $straps {
+            lassign $strap layer x0 y0 x1 y1
+            if {$x1 <= $x - $half || $x0 >= $x + $half || $y1 < $y + $half || $y0 > $y - $half} {
+                continue
+            }
+            lappend boxes [list $layer [expr {max($x0, $x - $half)}] [expr {$y - $half}] \
+                [expr {min($x1, $x + $half)}] [expr {$y + $half}]]
+            incr found
+        }
+        if {$found == 0} {
+            error "grid: the $net bump site at $site has no M9 strap of its net under its pad"
+        }
+    }
     set bpin [odb::dbBPin_create $bterm]
-    foreach strap $straps {
-        odb::dbBox_create $bpin {*}$strap
+    foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
     }
     $bpin setPlacementStatus FIRM
+    puts "grid: $net pins at [llength $bump_sites($net)] bump sites, [llength $boxes] strap segments"
 }
 
 # Check the grid
