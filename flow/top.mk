@@ -20,7 +20,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-gds top-final top-route-picture
+.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-gds top-final top-route-picture
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -342,6 +342,12 @@ top-gds: top-eco
 	$(STAMP) commit $(TOP_BUILD)/8_gds.stamp
 
 top-final: top-gds
+
+# The grid's static drop at the floorplan, an estimate (flow/top/grid_probe.tcl)
+top-grid-probe: top-floorplan
+	$(TOP_ENV) $(TOP_OPENROAD) -exit $(TOP_FLOW)/grid_probe.tcl \
+	  > $(TOP_BUILD)/logs/2_6_grid_probe.log 2>&1 || { grep -E '^(Error|\[ERROR)' $(TOP_BUILD)/logs/2_6_grid_probe.log | tail; exit 1; }
+	@grep '^grid_probe:' $(TOP_BUILD)/logs/2_6_grid_probe.log
 
 # Layout picture of the routed top
 top-route-picture: top-final
