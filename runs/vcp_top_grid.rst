@@ -1,0 +1,47 @@
+vcp_top power grid
+==================
+
+Grid rework for the static drop at the bump sites
+-------------------------------------------------
+
+The sign-off runs on the second and third ECO rounds read a static drop of 4.09% on VDD and 4.95% on VSS against
+2%, lowest at the register files' pins (``runs/vcp_top_signoff.rst``). Those runs fed each net over its 22
+full-height M9 straps, which were the top's supply pins; the specification (Power) has the parent grid as bump
+pairs on a 50 um pitch and the bump sites as the sources.
+
+What the register files draw: sign-off's power check counts each ``fakeregfile_64x64`` at its Liberty's 4.97 mW on
+the workload plus the 1.5 mW of ``power.macro_mw``, 6.47 mW in all, and each ``fakeregfile_128x64`` at 6.97 mW
+(``build/signoff/vcp_top/ir/VDD.tcl`` of the third round's run); the specification gives 1.5 mW and 2 mW for IR.
+A pair of FIFO macros (16.7 by 28 um) thus draws 18.5 mA. The grid is sized for sign-off's figure.
+
+Trials on the grid stage's database alone (the tiles and register files placed, no standard cells), with
+``analyze_power_grid``, the kit's sheet and via resistances, each register file at sign-off's figure and each tile
+at its own run's 1.27 mW (the script became ``flow/top/grid_probe.tcl``, ``make top-grid-probe``):
+
+.. code-block:: text
+
+   grid                                              pins                       VDD       VSS
+   M8, M9 straps 25 um apart a net; M5 over macros   whole M9 straps            -         5.25 %  (sign-off: 4.95 %)
+   the same                                          44 bump sites a net        5.88 %    9.12 %
+   M8, M9 1.6 um straps 1 um apart; M5, M6, M7
+   stack over each register file                     44 bump sites a net        1.06 %    0.87 %
+
+The first row agrees with sign-off's run on the same grid to 0.3 points, without the standard cells.
+
+What changed (``flow/top/grid.tcl``, ``a516576``):
+
+- Bump sites: in each 50 um cell a VDD and a VSS bump 25 um apart, rows 50 um apart (y = 17, 67, 117 and 167 um),
+  the pair's order swapped from row to row; 44 sites a net. Each pad is 16 um square, and the top's supply pins
+  are the parts of the M9 straps of its net under the pads (148 segments for VDD, 150 for VSS), so sign-off feeds
+  each net at its bump sites alone. The stage stops when a site finds no strap of its net under its pad (seen once,
+  with the rows moved 80 um apart so that the last one left the die: "the VDD bump site at 14.5 177.0 has no M9
+  strap of its net under its pad").
+- M8 and M9: 1.6 um straps, VDD and VSS alternating 1 um apart (the deck's spacing for edges over 1 um; 2 um is
+  its widest strap), in place of one strap a net every 25 um. M8 and M9 carry nothing else.
+- Register files: M5 straps 1.08 um apart a net (2.16 before), M6 straps 0.288 um wide 1.44 um apart, M7 straps
+  0.544 um wide 2.0 um apart over each macro and its 1 um halo, joined down to the macro's M4 pins and up to the M8
+  mesh (the M6 to M7 cuts at a 0.078 um pitch, as in the core grid). Before, the macros' current went from M5 to the
+  core's M6 and M7 straps, 10.8 and 12.5 um apart.
+
+The M5, M6 and M7 straps over the register files take part of those layers over the spine's macros; the
+routing figures of the rebuild are in ``runs/vcp_top_route.rst``.

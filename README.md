@@ -114,6 +114,7 @@ make ci            # the test command: model tests, cases, four-state check, ben
 make tile-place    # tile through placement
 make tile-handoff  # tile through routing, fill, ECO, GDS and its hand-off views
 make top-place     # top through placement, on the tile's views
+make top-grid-probe  # the top grid's static drop at the floorplan from the bump sites, an estimate
 make tile-views-grt  # interim tile views from its global route, for top runs ahead of the routed tile:
                    # make top-cts TOP_TILE_VIEWS=build/vcp_tile/views_grt
 make signoff       # both levels to GDS, then signoff run at each level and the own scripts
