@@ -109,6 +109,9 @@ TOP_CTS_INSERTION_LIMIT := 600
 # registers' target and this allowance, about half the tile's own spread.
 TOP_CTS_TRIM_BUFFER := BUFx2_ASAP7_75t_L
 TOP_CTS_LATE_ALLOWANCE := 20
+# Leaf nets whose pins spread wider are split right after the tree is built (flow/top/cts_split.tcl), the rule
+# of the second ECO round (flow/top/eco_clock.tcl)
+TOP_CTS_LEAF_SPREAD := 70
 TOP_SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
 TOP_SETUP_MARGIN := 5
 TOP_HOLD_MARGIN := 5
@@ -150,6 +153,7 @@ TOP_LATE_ENV = $(TOP_ENV) LIBS_SS="$(call mended,$(LIBS_SS))" LIBS_FF="$(call me
 	TOP_CTS_GATE=$(TOP_CTS_GATE) TOP_CTS_SRAM_BUFFER=$(TOP_CTS_SRAM_BUFFER) TOP_CTS_SRAM_LEAD=$(TOP_CTS_SRAM_LEAD) \
 	TOP_CTS_INSERTION_LIMIT=$(TOP_CTS_INSERTION_LIMIT) TOP_CTS_TRIM_BUFFER=$(TOP_CTS_TRIM_BUFFER) \
 	TOP_CTS_LATE_ALLOWANCE=$(TOP_CTS_LATE_ALLOWANCE) TOP_SCAN_OUT_BUFFER=$(TOP_SCAN_OUT_BUFFER) \
+	TOP_CTS_LEAF_SPREAD=$(TOP_CTS_LEAF_SPREAD) \
 	TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) TOP_GRT_UPPER_ADJUSTMENT=$(TOP_GRT_UPPER_ADJUSTMENT) \
 	TOP_GRT_PIN_ADJUSTMENT="$(TOP_GRT_PIN_ADJUSTMENT)" TOP_GRT_SETUP_LIMIT=$(TOP_GRT_SETUP_LIMIT) \
@@ -170,10 +174,11 @@ top-liberty:
 TOP_CTS_STAMP = $(TOP_BUILD)/4_cts.stamp \
   --setting "$(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER)" \
   --setting "$(TOP_CTS_GATE) $(TOP_CTS_SRAM_BUFFER) $(TOP_CTS_SRAM_LEAD) $(TOP_CTS_INSERTION_LIMIT)" \
-  --setting "$(TOP_CTS_TRIM_BUFFER) $(TOP_CTS_LATE_ALLOWANCE) $(TOP_SCAN_OUT_BUFFER)" \
+  --setting "$(TOP_CTS_TRIM_BUFFER) $(TOP_CTS_LATE_ALLOWANCE) $(TOP_SCAN_OUT_BUFFER) $(TOP_CTS_LEAF_SPREAD)" \
   --setting "$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
   --output $(TOP_BUILD)/4_cts.odb \
-  $(TOP_BUILD)/placed.odb $(TOP_LATE_INPUTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_shift.tcl
+  $(TOP_BUILD)/placed.odb $(TOP_LATE_INPUTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_split.tcl flow/common/clock_edits.tcl \
+  $(TOP_FLOW)/cts_shift.tcl
 
 top-cts: top-place top-liberty
 	@if $(STAMP) check $(TOP_CTS_STAMP); then exit 0; fi; set -e; \

@@ -186,6 +186,7 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -no_insertion_delay \
     -repair_clock_nets
+source $::env(TOP_FLOW)/cts_split.tcl
 detailed_placement
 
 # Arrival at SS of a set of clock pins: min, mean, max
@@ -421,6 +422,12 @@ set clock_report [join [list \
     [format "tile insertion %.1f to %.1f ps; delay stages: registers %d, gates %d, SRAMs %d" \
         {*}$tile_insertion [dict get $stages registers] [dict get $stages gates] [dict get $stages srams]]] "\n"]
 puts $clock_report
+# The five latest register clock pins, to name the outliers behind the skew
+set latest [lrange [lsort -real -decreasing -index 1 [lmap pin $register_pins {
+    list [get_full_name $pin] [get_property $pin arrival_max_rise]}]] 0 4]
+foreach entry $latest {
+    puts [format "cts: late register clock pin %s at %.1f ps" {*}$entry]
+}
 
 # Port budgets from the built tree
 read_sdc $::env(TOP_SDC)
