@@ -216,9 +216,14 @@ tile-fill: tile-route
 # arrival from the shift mode (flow/tile/eco_hold.sdc), so that their hold is
 # repaired for both modes; its result is checked in both modes.
 TILE_ECO_SLEW_MARGIN := 20
+# The rounds' detailed route (flow/common/eco_route.tcl): passes of an attempt, and attempts, each in a
+# session of its own. The tile's second round came down to one marker in its thirteenth pass and kept it
+# through the following ones, about 7 minutes each.
+TILE_ECO_ROUTE_END_ITER := 16
+TILE_ECO_ROUTE_ATTEMPTS := 4
 # The second round routes on threads of its own, so that it can run beside the top's detailed route
 TILE_ECO2_THREADS := 7
-TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
+TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_ROUTE_END_ITER=$(TILE_ECO_ROUTE_END_ITER) ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
   ECO_SIGNAL_LAYERS=M2-$(TILE_TOP_LAYER) ECO_CLOCK_LAYERS=M4-$(TILE_TOP_LAYER) \
   ECO_GRT_ADJUSTMENT="$(TILE_GRT_ADJUSTMENT)" ECO_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
   ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS=""
@@ -230,10 +235,12 @@ TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/
   flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ROUTE_THREADS) $(TILE_FILL_CELLS)" \
+  --setting "$(TILE_ECO_ROUTE_END_ITER) $(TILE_ECO_ROUTE_ATTEMPTS)" \
   --output $(TILE_BUILD)/7_eco1.odb --output $(TILE_BUILD)/7_eco1.def --output $(TILE_BUILD)/7_eco1.spef \
   $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS)
 TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ECO2_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN)" \
+  --setting "$(TILE_ECO_ROUTE_END_ITER) $(TILE_ECO_ROUTE_ATTEMPTS)" \
   --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
   $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
   $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl flow/tile/eco_clock.tcl $(TILE_ECO2_REPAIR_SDC)

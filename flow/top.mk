@@ -255,7 +255,12 @@ top-fill: top-route
 # drivers, and after the route 215 load pins on 20 of their new nets read up to
 # 647 ps (the nets ran up to three times their span; runs/vcp_top_route.rst).
 TOP_ECO_SLEW_MARGIN :=
-TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
+# The rounds' detailed route (flow/common/eco_route.tcl): passes of an attempt, and attempts, each in a
+# session of its own. The tile's second round came down to one marker in its thirteenth pass and kept it
+# through the following ones, about 7 minutes each.
+TOP_ECO_ROUTE_END_ITER := 16
+TOP_ECO_ROUTE_ATTEMPTS := 4
+TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) ECO_ROUTE_ATTEMPTS=$(TOP_ECO_ROUTE_ATTEMPTS) ECO_LIBS=$(TOP_FLOW)/libs.tcl ECO_SDC=$(TOP_SDC) \
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 \
   ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ROUTE_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
@@ -279,16 +284,16 @@ TOP_ECO2_EDITS := $(TOP_FLOW)/eco_round2.tcl $(TOP_FLOW)/eco_names.tcl $(TOP_FLO
   flow/common/clock_edits.tcl
 TOP_ECO_SCRIPTS := $(TOP_ECO_REPAIR_SDC) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
-  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS)" \
   --output $(TOP_BUILD)/7_eco1.odb --output $(TOP_BUILD)/7_eco1.def --output $(TOP_BUILD)/7_eco1.spef \
   $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
 TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
-  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_SLEW_MARGIN)" \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_SLEW_MARGIN)" \
   --output $(TOP_BUILD)/7_eco2.odb --output $(TOP_BUILD)/7_eco2.def --output $(TOP_BUILD)/7_eco2.spef \
   $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
   $(TOP_ECO2_EDITS)
 TOP_ECO3_STAMP = $(TOP_BUILD)/7_eco3.stamp \
-  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS)" \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ROUTE_THREADS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS)" \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def \
   $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.def $(TOP_BUILD)/7_eco2.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
   $(TOP_FLOW)/eco_loads.tcl

@@ -4,12 +4,13 @@
 #
 # Usage: eco_round.sh LOG_STEM
 # The environment carries the ECO_* settings and OPENROAD. Logs: LOG_STEM.log
-# for the repairs and LOG_STEM_route1.log to _route3.log for the attempts.
-# An attempt that exits with code 3 stopped on a pin without access and has
-# listed it; the next attempt frees more wires (see flow/common/eco_route.tcl).
+# for the repairs and LOG_STEM_route1.log onwards for the attempts, at most
+# ECO_ROUTE_ATTEMPTS. An attempt that exits with code 3 stopped on a pin without
+# access, or ended its passes (ECO_ROUTE_END_ITER) with markers, and has listed
+# them; the next attempt frees the wires around them (flow/common/eco_route.tcl).
 set -u
 stem=$1
-: "${ECO_DIR:?}" "${ECO_REPORT:?}" "${OPENROAD:?}"
+: "${ECO_DIR:?}" "${ECO_REPORT:?}" "${OPENROAD:?}" "${ECO_ROUTE_ATTEMPTS:?}" "${ECO_ROUTE_END_ITER:?}"
 
 show_errors() {
   grep -E '^(Error|\[ERROR|Warning: There)' "$1" | tail -20
@@ -24,8 +25,8 @@ if [ ! -f "$ECO_DIR/${ECO_REPORT}_unrouted.odb" ]; then
   # Nothing to fix: eco.tcl passed its input on as the output
   exit 0
 fi
-rm -f "$ECO_DIR/${ECO_REPORT}_route_pins.txt"
-for attempt in 1 2 3; do
+rm -f "$ECO_DIR/${ECO_REPORT}_route_pins.txt" "$ECO_DIR/${ECO_REPORT}_route_markers.txt"
+for attempt in $(seq 1 "$ECO_ROUTE_ATTEMPTS"); do
   log="${stem}_route$attempt.log"
   ECO_ROUTE_ATTEMPT=$attempt "$OPENROAD" -no_splash -no_init -exit flow/common/eco_route.tcl > "$log" 2>&1
   rc=$?
