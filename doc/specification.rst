@@ -282,6 +282,13 @@ are those bump sites on the M9 straps. The static IR budget of 3% is shared out 
 the top, because the drops of the two levels add. For IR analysis each ``fakeregfile_64x64`` draws 1.5 mW and each
 ``fakeregfile_128x64`` 2 mW, 28 mW for the 18 macros.
 
+The bump map (implemented in the top's grid stage): in each 50 um cell a VDD and a VSS bump 25 um apart, in rows
+50 um apart at y = 17, 67, 117 and 167 um, the pair's order swapped from row to row, 44 bumps a net, each with a
+16 um pad. The top's supply pins are the M9 straps of each net under the pads, so sign-off feeds each net at its
+bump sites alone. The sign-off tool counts each register file at its Liberty's power on the workload plus the
+figure above (6.47 mW for a ``fakeregfile_64x64``, 6.97 mW for a ``fakeregfile_128x64``), more than the figure
+above; the grid is sized for the tool's figure.
+
 A tile that has nothing to do closes its root clock gate: when its pipeline is empty and its next instruction waits
 on an empty input queue, or when it has halted. The write side of the input queue and the load logic sit on a
 separate gated branch that opens on an arrival, a load beat or reset, so a sleeping tile still takes data and wakes.

@@ -52,3 +52,8 @@ vcp_tile_eco2_sessions,2026-12-21,53e9d17,vcp_tile,eco,,,,,30,,,,second round wi
 vcp_top_eco3,2026-12-21,c3a8035,vcp_top,eco,-0.0048,-0.0096,-0.0116,,0,,,,"third round: load buffers on 12 nets with slow loads, repairs; 943 nets; 43 min; 31 slew misses; shift-mode hold on the reset input -44.3 ps"
 vcp_top_signoff_eco3,2026-12-21,cf4a67e,vcp_top,signoff,-0.0048,-0.0096,-0.0467,,0,4646.2,,,SIGNOFF OPEN 21 passed; open: equiv rtl ir lvs slack clocks electrical levels; drc 1551 s; ir 4.09% VDD 4.95% VSS unchanged
 vcp_top_own_checks_eco3,2026-12-21,eb023f3,vcp_top,own_checks,-0.0097,-0.2275,-0.0294,,,,,,flat timing fails; skew 214.3 ps and insertion 759.7 ps at SS; SLVT 1.21%; idle over load 13.29%; scan shift 17 of 17
+vcp_top_grid_probe,2026-12-21,a516576,vcp_top,floorplan,,,,,,,,,"grid alone with register files and tiles at sign-off's power, pins at 44 bump sites a net: 1.06% VDD 0.87% VSS; old grid at the same sites 5.88% VDD 9.12% VSS"
+vcp_tile_eco2_merged_hold,2026-12-21,06b1ce9,vcp_tile,eco,,,,,1,,,,"second round, repairs with the shift mode's port arrival: same 63 hold buffers and 1001 nets; attempt 2 markers 8380 1666 1238 268 143 107 83 55 55 then stubborn passes 2 2 1 1 1 1 1 1 1; stopped at 18:00 with one marker, no database"
+vcp_top_rebuild_grt,2026-12-21,a516576,vcp_top,global_route,-0.0162,-0.0558,-0.0399,0,,,,,"bump-site grid and stitch after the tile chains; before repair setup -234.4 ps; hold repair RSZ-0064 left 366 endpoints at FF"
+vcp_top_rebuild_route,2026-12-21,a516576,vcp_top,route,,,,,503,,,,"markers by pass 30531 12405 10810 2930 1696 1171 928 862 779 718 625 576 557 503; most on M6; stopped at 17:52"
+vcp_top_cts_split_trial,2026-12-21,43f2115,vcp_top,cts,0.0076,0.0,0.0055,,,,,,"tree stage with leaf nets over 70 um split before the trims, on the rebuild's placement in a scratch folder: 17 nets, 20 buffers; gated spread 57.0 to 39.4 ps at SS; latest free-clock pin 743.3 to 738.7 ps"

@@ -577,3 +577,48 @@ the run was stopped at 11:37 (passes of about 40 minutes on the shared machine),
 views, GDS and sign-off run in the time left, and its cores went to the top's third ECO round. The retry's cause is
 cured; the round's slow end is not yet understood. The tile that the top and sign-off read is still the first
 round's.
+
+Second ECO round with the shift mode's port arrival in its repairs (stopped at one marker)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's sign-off run misses hold in the shift mode (-9.9 ps at FF, 19 intake registers' data inputs from the
+ports), which the rounds never repaired: they time the functional mode only. Since ``06b1ce9`` the second round's
+repair session reads ``flow/tile/eco_hold.sdc``: the functional constraints with each tester input's earliest
+arrival at 0 ps, the shift mode's figure (20 ps in the functional mode). On the first round's database these
+constraints read hold -13.8 ps at FF (``in_data[107]`` into ``u_queue.arrival_data[107]``, its clock 92 ps after
+the port registers' mean).
+
+Run by hand with the round's command lines at ``06b1ce9`` in the tile's own build folder, on the first round's
+database, router on 7 threads, from 13:51:
+
+.. code-block:: text
+
+   eco: setup -9.666711914037512 ps, hold -13.820500354967793 ps, 5 slew or capacitance violations
+   clock_edits: eco_clock_intake, clkload6 and clkbuf_2_2_0_pipe_clk_regs moved, eco_clock_execute1, eco_clock_permute
+   repair_timing -hold: 49 endpoints, worst -25.664 ps at u_queue.arrival_data[43]/SI; 63 hold buffers
+   eco: 1001 nets to route again
+   attempt 1: 7283 markers after the first pass (as in the run before)
+
+The clock edits brought the intake branch forward and the ports' data paths with it, so the repairs met the same
+endpoints as in the run before (the worst on scan inputs inside the tile), and the round inserted the same 63
+hold buffers and freed the same 1,001 nets: the merged constraints changed nothing here. The first attempt's first
+pass matched the earlier run's (7,283), so it would stop on the same pin in its third pass; it was stopped and the
+second attempt started at once from the listed pin (``u_regfile.g_vector[6].g_element[2].element[12]/SI``), a
+step that the round's script would have taken after about 40 minutes. The second attempt, in a session of its own:
+
+.. code-block:: text
+
+   eco_route: attempt 2, 95 more nets freed around 1 pins without access
+   markers by pass: 8380 1666 1238 268 143 107 83 55 55 | stubborn passes: 2 2 1 1 1 1 1 1 1
+   pass times: 20, 19, 16, 19, 10, 9, 7, 6, 8 min | 42, 1, 20, 11, 12, 4 ... min
+
+The first nine passes repeat the earlier run's figures exactly (same thread count). The ninth, the router's first
+"stubborn tiles" pass, took 42 minutes and left 2 markers; from the twelfth on it held one marker for seven
+passes of 4 to 20 minutes, with 64 allowed. It was stopped at 18:00, not converging; no database was
+written (the router writes only at its end). The tile that the top and sign-off read stays the first round's.
+
+Fix in the flow (``flow/common/eco_route.tcl``): an attempt ends after ``ECO_ROUTE_END_ITER`` passes (16); with
+markers left it writes its wires back to the unrouted database, lists each marker's box and nets, and exits for a
+new attempt, which frees those nets and every net of a cell within a micron of each marker and routes again; the
+last of ``ECO_ROUTE_ATTEMPTS`` (4) writes its output and stops on its markers. Seen to fail once on a marker list
+with an unreadable line ("eco_route: unreadable marker line: garbage line").

@@ -44,6 +44,7 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top scan shift | every chain | 17 chains shift through the final top (third ECO round; also the second) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `cf4a67e`; `a3200cc` |
 | Idle over full-load power | at most 15% | 13.29% (idle 4.80 mW over load 36.12 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; third ECO round; 13.30% on the second, 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the register-file macros' pins (standard cells 2.5%), second and third ECO rounds alike | tile and top sign-off runs | `521c6af`; `cf4a67e` |
+| Top static IR drop at the floorplan, grid alone (estimate) | 2.0% top | 1.06% on VDD, 0.87% on VSS with the register files and tiles at sign-off's power and the pins at the 44 bump sites of each net (old grid at the same sites: 5.88% and 9.12%); standard cells left out | `make top-grid-probe`, `runs/vcp_top_grid.rst` | `a516576` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
 
@@ -89,11 +90,23 @@ them is in the flow from `68fc979` and takes effect at the next top build); and 
 tile's run to pass. The top's LVS well item counts the tiles' own n-wells without their taps; it stands as a 'tool:'
 row (seen again with signoff 1.6d), with the tile's own wells item in its place.
 
-The ECO rounds now route in sessions of their own (`flow/common/eco_round.sh`); a retry in the stopped session
-had started from twice the markers. The top's second and third rounds routed clean in their first attempts. The tile's second
-round passed the pin that had stopped it, in a second attempt, and was stopped in its tenth pass at 30 markers
-(passes of about 40 minutes; `runs/vcp_tile_route.rst`); the tile's views, GDS and sign-off run are the first
-round's, and a clean `make signoff` waits on that round. The top's sign-off run reads the top's third round, and
+The ECO rounds route in sessions of their own (`flow/common/eco_round.sh`); a retry in the stopped session
+had started from twice the markers. The top's second and third rounds routed clean in their first attempts. The
+tile's second round, run again with the shift mode's port arrival in its repairs (`flow/tile/eco_hold.sdc`), came
+down to one marker in its thirteenth pass and kept it through seven more passes of 4 to 20 minutes; it was stopped
+without a database (`runs/vcp_tile_route.rst`). Each attempt of an ECO route now ends after 16 passes and hands its
+markers to a new attempt, which frees the wires around them (`flow/common/eco_route.tcl`); that has not yet run on
+a round. The tile's views, GDS and sign-off run are the first round's, and a clean `make signoff` waits on the
+second round.
+
+The top's grid was reworked for the static drop (`runs/vcp_top_grid.rst`): the supply pins are now the M9 straps
+under the modeled bump pads (the specification, Power), M8 and M9 are a dense mesh, and a strap stack over each
+register file carries its current up; on the grid alone this reads 1.06% and 0.87% against 9.12% for the old grid
+fed at the same sites. The top rebuilt on it (with the stitch after the tile chains) reached the detailed route,
+where it converged slowly (503 markers after 14 passes, most on M6) and was stopped (`runs/vcp_top_route.rst`);
+the top's sign-off run and the scripts still read the third ECO round of the build before. The tree stage now splits
+leaf nets wider than 70 um before its trims (`flow/top/cts_split.tcl`), and the ECO rounds' repairs time the reset
+inputs' hold as in the shift mode (`flow/top/eco_hold.sdc`); both take effect at the next top build. The top's sign-off run reads the top's third round, and
 the scripts its second or third round as the table says; the second and third rounds were run by the stages'
 command lines on the first round's database (made at `0361f10`, GDS streamed again at `cdb3578`). Across the hierarchy, skew is 214.3 ps and insertion 759.7 ps at SS against 100 and 600 ps: the tile's
 own insertion spreads over 127 ps, and the top's registers are delayed to the tiles' mean. The bench takes 42 to
