@@ -45,3 +45,22 @@ What changed (``flow/top/grid.tcl``, ``a516576``):
 
 The M5, M6 and M7 straps over the register files take part of those layers over the spine's macros; the
 routing figures of the rebuild are in ``runs/vcp_top_route.rst``.
+
+Where the rebuild's router met the strap stack
+----------------------------------------------
+
+The rebuild on this grid converged slowly in detailed route (503 markers after 14 passes, most on M6;
+``runs/vcp_top_route.rst``). A diagnostic run of four router passes on the rebuild's global route (8 threads,
+``-droute_end_iter 3``, in a scratch folder; the same 30,531, 12,405, 10,810 and 2,930 markers as the build's
+run), its marker report sorted by place (2,512 of the 2,930 markers read by the sorting script):
+
+.. code-block:: text
+
+   within 2 um of a register file (7% of the die)     723   of them on M6 379, M5 75, V5 74, M4 69
+   the spine elsewhere                               1789   of them on M2 1112, M3 366, M4 213
+   over the tiles                                       0
+
+The M6 markers stand over and beside the macros' strap stack, whose M6 straps were 1.44 um apart. Grid probe with
+the M6 straps of the stack 4.32 um apart: 1.19% on VDD and 0.98% on VSS (against 1.06% and 0.87%); without M6 in the
+stack pdngen refuses the M5 to M7 connect (PDN-0179). The stack's M6 straps now stand 4.32 um apart
+(``flow/top/grid.tcl``); not yet routed.

@@ -261,3 +261,19 @@ Not run: the top's sign-off of the second ECO round, which has not routed to its
 
 The routed top from its final DEF (the tiles as their abstracts, the M5 to M9 grid over them; the top's logic, the
 18 macros and fill in the middle channel).
+
+LVS well item tried again
+-------------------------
+
+``signoff run signoff/vcp_top.toml --only lvs --out build/signoff/vcp_top_lvs_s8 -j 2`` (signoff 1.6d, 2026-12-21,
+18:08 to 18:17) on the third ECO round's database and GDS, since the 'tool:' row is to be tried again:
+
+.. code-block:: text
+
+   wells fail 944 n-wells reach no tap (fill every row): 485.244,147.69 um, 485.244,148.77 um, 485.244,149.85 um,
+              485.244,150.93 um, 485.244,151.47 um and 939 more
+   note: traced to their pins, and not checked inside: vcp_tile
+   SIGNOFF PARTIAL vcp_top (not signed off): 0 passed; open: lvs
+
+Unchanged: the same count and the same points inside ``u_tile_7``. The 'tool:' row stays, with the tile's own
+wells item in its place.

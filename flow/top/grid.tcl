@@ -72,10 +72,13 @@ add_pdn_connect -grid tile -layers {M5 M6}
 # SRAM macros
 # Their supply pins run on M4 across the macro. A stack of fine straps over each macro (M5, M6, M7) carries
 # its current straight up to the M8 mesh: with M5 straps alone, down to the core's M6 and M7 straps (10.8 and
-# 12.5 um apart), the macros' pins read the worst drop of the die.
+# 12.5 um apart), the macros' pins read the worst drop of the die. The M6 straps stand 4.32 um apart: with
+# 1.44 um, the rebuild's detailed route left most of its markers on M6 over and beside the macros (after four
+# passes 379 of the 723 markers within 2 um of a macro, an area of 7% of the die, were on M6), and the grid
+# probe reads 1.19% and 0.98% with 4.32 um against 1.06% and 0.87% (runs/vcp_top_grid.rst).
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.44 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.128 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
