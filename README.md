@@ -44,7 +44,7 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top scan shift | every chain | 17 chains shift through the final top (third ECO round; also the second) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `cf4a67e`; `a3200cc` |
 | Idle over full-load power | at most 15% | 13.29% (idle 4.80 mW over load 36.12 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; third ECO round; 13.30% on the second, 12.82% on the first) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `cf4a67e` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top 4.09% on VDD (28.6 mV) and 4.95% on VSS (34.6 mV), at the register-file macros' pins (standard cells 2.5%), second and third ECO rounds alike | tile and top sign-off runs | `521c6af`; `cf4a67e` |
-| Top static IR drop at the floorplan, grid alone (estimate) | 2.0% top | 1.19% on VDD, 0.98% on VSS with the register files and tiles at sign-off's power and the pins at the 44 bump sites of each net (1.06% and 0.87% with the first try's denser M6 over the macros; old grid at the same sites: 5.88% and 9.12%); standard cells left out | `make top-grid-probe`, `runs/vcp_top_grid.rst` | this row's grid at the commit after `2e75356`; first try `a516576` |
+| Top static IR drop at the floorplan, grid alone (estimate) | 2.0% top | 1.19% on VDD, 0.98% on VSS with the register files and tiles at sign-off's power and the pins at the 44 bump sites of each net (1.06% and 0.87% with the first try's denser M6 over the macros; old grid at the same sites: 5.88% and 9.12%); standard cells left out | `make top-grid-probe`, `runs/vcp_top_grid.rst` | `6771492`; first try `a516576` |
 | Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` | `f5592fc`, `8b8bb5c` |
 | Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.25% and 99.08% | `signoff run --only coverage` | `f5592fc`, `8b8bb5c` |
 
