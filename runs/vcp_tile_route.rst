@@ -621,4 +621,9 @@ Fix in the flow (``flow/common/eco_route.tcl``): an attempt ends after ``ECO_ROU
 markers left it writes its wires back to the unrouted database, lists each marker's box and nets, and exits for a
 new attempt, which frees those nets and every net of a cell within a micron of each marker and routes again; the
 last of ``ECO_ROUTE_ATTEMPTS`` (4) writes its output and stops on its markers. Seen to fail once on a marker list
-with an unreadable line ("eco_route: unreadable marker line: garbage line").
+with an unreadable line ("eco_route: unreadable marker line: garbage line"). Tried by hand on a copy of the tile's
+routed first-round database with one listed marker box at (60.0, 30.0) um, which freed 80 nets: as the last
+attempt it stopped on DRT-1231 at ``u_regfile.g_vector[3].g_element[0].element[9]/D`` 18 minutes into its first
+pass, as an error; as a middle attempt it listed that pin and exited for a retry. The write-back after passes that
+end with markers has not yet run. Freeing wires in the register file's rows brings DRT-1231 back on a pin near
+them, so the retries may chase pins there.
