@@ -588,7 +588,7 @@ arrival at 0 ps, the shift mode's figure (20 ps in the functional mode). On the 
 constraints read hold -13.8 ps at FF (``in_data[107]`` into ``u_queue.arrival_data[107]``, its clock 92 ps after
 the port registers' mean).
 
-Run by hand with the round's command lines at ``06b1ce9`` in the tile's own build folder, on the first round's
+Run outside make, by the round's command lines, at ``06b1ce9`` in the tile's own build folder, on the first round's
 database, router on 7 threads, from 13:51:
 
 .. code-block:: text
@@ -621,7 +621,7 @@ Fix in the flow (``flow/common/eco_route.tcl``): an attempt ends after ``ECO_ROU
 markers left it writes its wires back to the unrouted database, lists each marker's box and nets, and exits for a
 new attempt, which frees those nets and every net of a cell within a micron of each marker and routes again; the
 last of ``ECO_ROUTE_ATTEMPTS`` (4) writes its output and stops on its markers. Seen to fail once on a marker list
-with an unreadable line ("eco_route: unreadable marker line: garbage line"). Tried by hand on a copy of the tile's
+with an unreadable line ("eco_route: unreadable marker line: garbage line"). Tried by a scratch make target on a copy of the tile's
 routed first-round database with one listed marker box at (60.0, 30.0) um, which freed 80 nets: as the last
 attempt it stopped on DRT-1231 at ``u_regfile.g_vector[3].g_element[0].element[9]/D`` 18 minutes into its first
 pass, as an error; as a middle attempt it listed that pin and exited for a retry. The write-back after passes that
