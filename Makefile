@@ -59,7 +59,7 @@ ci:
 	$(MAKE) ci-top-early
 	@echo "ci: all stages passed"
 
-ci-model: model-test check-cases xcheck xcheck-fault own-checks-negative
+ci-model: model-test check-cases xcheck xcheck-fault own-checks-negative tile-vt-test
 
 ci-function:
 	signoff run signoff/vcp_tile.toml -j 6 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_tile_function

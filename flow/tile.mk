@@ -83,7 +83,7 @@ export TILE_GRT_ADJUSTMENT TILE_GRT_SETUP_LIMIT TILE_ROUTE_THREADS TILE_FILL_CEL
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) LANES=$(TILE_LANES) TMPDIR=/tmp CLOCK_GATE_LIBERTY=$(TILE_BUILD)/liberty
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-picture tile-check tile-check-test tile-early tile-faults
-.PHONY: tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco1 tile-eco tile-gds tile-final tile-handoff tile-route-picture
+.PHONY: tile-vt-test tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco1 tile-eco2 tile-eco tile-gds tile-final tile-handoff tile-route-picture
 
 # Synthesis
 TILE_SYNTH_STAMP = $(TILE_BUILD)/1_synth.stamp --setting LANES=$(TILE_LANES) \
@@ -254,7 +254,7 @@ TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_ROUTE_END_ITER=$(TILE_ECO_R
   ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS="" \
   ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN)
 TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1 ECO_EDIT_TCL=$(TILE_ECO1_EDITS)
-TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=final ECO_REPORT=eco2 \
+TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2 ECO_REPORT=eco2 \
   ECO_EDIT_TCL=$(TILE_ECO2_EDITS) ECO_THREADS=$(TILE_ECO2_THREADS)
 TILE_ECO_REPAIR_SDC := flow/tile/eco_hold.sdc
 TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh \
@@ -268,7 +268,7 @@ TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
 TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
   --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ECO2_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN) $(TILE_ECO2_EDITS)" \
   --setting "$(TILE_ECO_ROUTE_END_ITER) $(TILE_ECO_ROUTE_ATTEMPTS) $(TILE_ECO_ROUTE_FULL_END_ITER)" \
-  --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
+  --output $(TILE_BUILD)/7_eco2.odb --output $(TILE_BUILD)/7_eco2.def --output $(TILE_BUILD)/7_eco2.spef \
   $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
   $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl $(TILE_ECO2_EDITS) $(TILE_ECO_REPAIR_SDC)
 
@@ -287,18 +287,50 @@ tile-eco1: tile-fill
 	grep '^eco_check:' $(TILE_BUILD)/7_3_check.log $(TILE_BUILD)/7_3_check_shift.log; \
 	$(STAMP) commit $(TILE_BUILD)/7_eco.stamp
 
-tile-eco: tile-eco1
+tile-eco2: tile-eco1
 	@if $(STAMP) check $(TILE_ECO2_STAMP); then exit 0; fi; set -e; \
 	echo "eco: second round, clock tree edits ($(or $(TILE_ECO2_EDITS),none)) and repairs on the first round's extraction"; \
 	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_4_eco2 || exit 1; \
 	echo "eco: parasitics and timing of the second round, functional and shift modes"; \
-	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
+	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=7_eco2 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
 	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_6_check.log); \
 	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_SHIFT_SDC) ECO_REPORT=eco2_shift \
 	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_7_check_shift.log); \
 	cat $(TILE_BUILD)/eco2.rpt $(TILE_BUILD)/eco2_after.rpt $(TILE_BUILD)/eco2_shift_after.rpt; \
 	grep '^eco_check:' $(TILE_BUILD)/7_6_check.log $(TILE_BUILD)/7_7_check_shift.log; \
 	$(STAMP) commit $(TILE_BUILD)/7_eco2.stamp
+
+# Last setup repairs by threshold swap (flow/common/eco_vt.tcl), no cell moved and no wire
+# changed: R cells on paths with under TILE_VT_MARGIN ps of setup slack become L cells of the
+# same footprint, where their outputs keep TILE_VT_HOLD_GUARD ps of hold slack. On the new tree
+# the second round left setup at -0.017 ps on one endpoint, through a chain of MAJx2 R cells.
+TILE_VT_MARGIN := 5.0
+TILE_VT_HOLD_GUARD := 10.0
+TILE_ECO3_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco2 ECO_OUTPUT=final ECO_REPORT=eco3 \
+  ECO_VT_MARGIN=$(TILE_VT_MARGIN) ECO_VT_HOLD_GUARD=$(TILE_VT_HOLD_GUARD) ECO_VT_ORDER="R L" NUM_THREADS=4
+TILE_ECO3_STAMP = $(TILE_BUILD)/7_eco3.stamp --setting "$(TILE_VT_MARGIN) $(TILE_VT_HOLD_GUARD) R L" \
+  --output $(TILE_BUILD)/final.odb --output $(TILE_BUILD)/final.def --output $(TILE_BUILD)/final.spef \
+  $(TILE_BUILD)/7_eco2.odb $(TILE_BUILD)/7_eco2.spef $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_GATE_LIBS) \
+  flow/common/platform.mk flow/common/corners.tcl flow/common/eco_vt.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+tile-eco: tile-eco2
+	@if $(STAMP) check $(TILE_ECO3_STAMP); then exit 0; fi; set -e; \
+	echo "eco: threshold swaps on the second round's extraction"; \
+	$(TILE_ECO3_ENV) $(call openroad_tcl,flow/common/eco_vt.tcl,$(TILE_BUILD)/7_8_vt.log); \
+	grep '^eco_vt:' $(TILE_BUILD)/7_8_vt.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TILE_ECO3_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_9_extract.log); \
+	$(TILE_ECO3_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_10_check.log); \
+	$(TILE_ECO3_ENV) ECO_SDC=$(TILE_SHIFT_SDC) ECO_REPORT=eco3_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_11_check_shift.log); \
+	cat $(TILE_BUILD)/eco3.rpt $(TILE_BUILD)/eco3_after.rpt $(TILE_BUILD)/eco3_shift_after.rpt; \
+	grep '^eco_check:' $(TILE_BUILD)/7_10_check.log $(TILE_BUILD)/7_11_check_shift.log; \
+	$(STAMP) commit $(TILE_BUILD)/7_eco3.stamp
+
+# The threshold swap's footprint comparison on good and bad inputs
+tile-vt-test:
+	OPENROAD=$(OPENROAD) bash tests/flow_faults/vt_footprint.sh
 
 # GDS streamed from the final DEF, cells kept as instances
 TILE_GDS_STAMP = $(TILE_BUILD)/8_gds.stamp --output $(TILE_BUILD)/final.gds \

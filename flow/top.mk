@@ -20,7 +20,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-gds top-final top-route-picture
+.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-gds top-final top-route-picture
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -344,16 +344,43 @@ top-eco: top-eco2
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_10_check.log $(TOP_BUILD)/logs/7_11_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco3.stamp
 
+# Last setup repairs by threshold swap (flow/common/eco_vt.tcl), no cell moved and no wire
+# changed: R cells on paths with under TOP_VT_MARGIN ps of setup slack become L cells of the same
+# footprint, where their outputs keep TOP_VT_HOLD_GUARD ps of hold slack. A miss that the swaps
+# cannot mend is printed and left to sign-off (ECO_VT_STRICT=0).
+TOP_VT_MARGIN := 5.0
+TOP_VT_HOLD_GUARD := 10.0
+TOP_ECO4_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco3 ECO_OUTPUT=7_eco4 ECO_REPORT=eco4 \
+  ECO_VT_MARGIN=$(TOP_VT_MARGIN) ECO_VT_HOLD_GUARD=$(TOP_VT_HOLD_GUARD) ECO_VT_ORDER="R L" ECO_VT_STRICT=0
+TOP_ECO4_STAMP = $(TOP_BUILD)/7_eco4.stamp --setting "$(TOP_VT_MARGIN) $(TOP_VT_HOLD_GUARD) R L 0" \
+  --output $(TOP_BUILD)/7_eco4.odb --output $(TOP_BUILD)/7_eco4.def --output $(TOP_BUILD)/7_eco4.spef \
+  $(TOP_BUILD)/7_eco3.odb $(TOP_BUILD)/7_eco3.spef $(TOP_LATE_INPUTS) flow/common/eco_vt.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco4: top-eco
+	@if $(STAMP) check $(TOP_ECO4_STAMP); then exit 0; fi; set -e; \
+	echo "eco: threshold swaps on the third round's extraction"; \
+	$(TOP_ECO4_ENV) $(call openroad_tcl,flow/common/eco_vt.tcl,$(TOP_BUILD)/logs/7_14_vt.log); \
+	grep '^eco_vt:' $(TOP_BUILD)/logs/7_14_vt.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO4_ENV) ECO_EXTRACT_DB=7_eco4 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_15_extract.log); \
+	$(TOP_ECO4_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_16_check.log); \
+	$(TOP_ECO4_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco4_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_17_check_shift.log); \
+	cat $(TOP_BUILD)/eco4.rpt $(TOP_BUILD)/eco4_after.rpt $(TOP_BUILD)/eco4_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_16_check.log $(TOP_BUILD)/logs/7_17_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco4.stamp
+
 # Nets that keep a port's name without its port get names of their own, and the final database is extracted
 TOP_NAMES_STAMP = $(TOP_BUILD)/7_names.stamp \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def --output $(TOP_BUILD)/final.v \
   --output $(TOP_BUILD)/final.spef \
-  $(TOP_BUILD)/7_eco3.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
+  $(TOP_BUILD)/7_eco4.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
 
-top-names: top-eco
+top-names: top-eco4
 	@if $(STAMP) check $(TOP_NAMES_STAMP); then exit 0; fi; set -e; \
 	echo "names: nets with a port's name"; \
-	$(TOP_ECO_ENV) ECO_INPUT=7_eco3 ECO_OUTPUT=final \
+	$(TOP_ECO_ENV) ECO_INPUT=7_eco4 ECO_OUTPUT=final \
 	  $(call openroad_tcl,$(TOP_FLOW)/eco_net_names.tcl,$(TOP_BUILD)/logs/7_12_names.log); \
 	grep '^eco_net_names:' $(TOP_BUILD)/logs/7_12_names.log; \
 	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_13_extract.log); \
