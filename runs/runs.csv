@@ -72,3 +72,5 @@ vcp_top_grt_interim_views,2026-12-22,fb91f94,vcp_top,global_route,-0.0029,-0.006
 vcp_tile_eco1_newtree,2026-12-22,395e099+321b2cf,vcp_tile,eco,0.00004,0.0,-0.0035,,0,,,,"first round on the new tree, both modes, 20% slew margin, two leaf splits: 49 slew, 4 setup, 172 hold buffers; route attempt 1 DRT-1231, attempt 2 ended on 1 marker, attempt 3 (by hand after the name fix) clean; 0 slew misses, hold -3.5 ps on 3 lane endpoints"
 vcp_tile_eco2_newtree,2026-12-22,f6ffc5f,vcp_tile,eco,-0.000017,,0.0035,,0,,,,"second round, no edits: 4 slew and 61 hold buffers (339 nets); attempt 1 DRT-1231 at permute_vector_b[121]/SE, attempt 2 clean after 8 passes (43 min); setup -0.017 ps, hold +3.51 ps in both modes, no slew miss; GDS and hand-off views written"
 vcp_tile_signoff_partial_newtree,2026-12-22,a00b4c1,vcp_tile,signoff,-0.000017,,0.0035,,,,,,"--only slack,clocks,electrical on the new tree after two ECO rounds: clock slew, port skew, load slew and shift hold pass; setup -0.017 ps on 1 endpoint; the rest of the checks not run"
+vcp_tile_eco3_vt,2026-12-22,eef4842,vcp_tile,eco,0.006903,0.0,0.003509,,0,,,,"threshold swaps after the second round: 3 MAJx2 R cells to L (same footprint, no wire changed) on the lane carry chains; setup -0.017 to +6.90 ps, hold +3.51 ps in both modes, no slew miss"
+vcp_tile_signoff_newtree,2026-12-22,eef4842,vcp_tile,signoff,0.006903,0.0,0.003509,,0,5364.6,,,"full sign-off run, every check, mode and corner: SIGNOFF PASS, 27 passed; SLVT share 6.92% (own script)"

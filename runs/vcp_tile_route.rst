@@ -785,3 +785,42 @@ Pin access alone (``pin_access`` on a copy of the round's unrouted database, 3 t
 point for every pin (``#stdCellPinNoAp = 0`` of 132,381 pins in 415 unique instances), so these stops come from the
 router's own passes rather than from pin access analysis. Every first attempt of the three rounds on the new tree
 stopped on the scan enable or a data pin of a flop beside a new buffer; the cause is not known.
+
+Threshold swaps after the second round
+--------------------------------------
+
+Cause of the last setup miss (partial sign-off run on the second round's database, path report at SS): the
+path ``execute1_metrics[0]`` to lane 3's ``execute2_low[15]`` runs through a carry chain of 14 ``MAJx2`` cells,
+12 of them R cells at 46.6 to 50.9 ps each and two SL cells at 30.0 ps; the register-to-register path misses by
+0.017 ps. The neighbouring lanes' chains (lanes 4 and 6) met by 3.3 and 3.4 ps.
+
+Fix: a new last stage, ``flow/common/eco_vt.tcl`` (``make tile-eco``, after the second round), swaps cells on
+paths under 5 ps of setup slack for their L variant, which in this library has the same size and pin shapes and
+differs in its threshold implant layers only (the LEFs differ in the ``RVTN``/``LVTN`` and ``RVTP``/``LVTP`` layer
+names alone; the script compares both masters' size and every pin's shapes before each swap and stops when they
+differ, and ``make tile-vt-test`` shows that comparison failing on an L LEF with one pin moved by 1 nm). No cell
+moves and no wire changes, so the routed database stays routed; its parasitics are extracted again and timed in
+both modes as after each round. Registers keep their cells; a cell is swapped only where its output keeps 10 ps
+of hold slack. SLVT is left alone (its share has a limit of its own).
+
+``make tile-eco`` at ``eef4842`` (2026-12-22, 07:25 and again at 07:37 after an edit of the script, 4 threads, about
+8 minutes each):
+
+.. code-block:: text
+
+   _41426_ MAJx2_ASAP7_75t_R MAJx2_ASAP7_75t_L stage 50.6 ps, path slack -0.02 ps, endpoint g_lane[3].u_lane.execute2_low[15]
+   _39831_ MAJx2_ASAP7_75t_R MAJx2_ASAP7_75t_L stage 52.7 ps, path slack 3.32 ps, endpoint g_lane[6].u_lane.execute2_low[15]
+   _42652_ MAJx2_ASAP7_75t_R MAJx2_ASAP7_75t_L stage 52.6 ps, path slack 3.39 ps, endpoint g_lane[4].u_lane.execute2_low[15]
+   eco_check: setup 6.90 ps, hold 3.51 ps, 0 slew or capacitance violations      (functional mode)
+   eco_check: hold 3.51 ps                                                        (shift mode)
+   stream: build/vcp_tile/final.gds, 571438 instances in vcp_tile, 143 cells
+
+Before and after: setup -0.017 to +6.90 ps at SS, hold +3.51 ps in both modes before and after. The first try of the
+stage read a worst setup slack of -367.8 ps after its swaps: the timer's incremental update after ``replace_cell``
+had gone stale, and a full update gave +6.90 ps; the script now updates timing in full before each pass and at the
+end, and the stage's own check in a fresh session on the new extraction reads the same +6.90 ps.
+
+The hand-off views were written again (into a folder of their own while the top's build read the old ones, then
+moved in): the LEF and the three Liberty views are byte for byte the same as the second round's, the netlist and
+SPEF carry the three new cells. The second round's outputs were renamed in the build folder from ``final`` to
+``7_eco2`` (its stamp's inputs unchanged) rather than run again, since the new stage now writes ``final``.

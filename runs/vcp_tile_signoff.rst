@@ -116,3 +116,39 @@ partial run, not a sign-off; the other checks (drc, lvs, ir, gatesim and the res
 On the new tree the clock slew, the port registers' skew, the load slews and the shift-mode hold pass, and setup
 misses by 0.017 ps on one endpoint. The four rows that no longer fail left ``signoff/pending``, and the setup row
 carries the new figure.
+
+Full run on the new tree, after the threshold swaps
+---------------------------------------------------
+
+``signoff run signoff/vcp_tile.toml --record -j 6 --out build/signoff/vcp_tile`` at ``eef4842`` (signoff 1.6d,
+2026-12-22, 07:40 to 07:51), on the tile after its two ECO rounds and the threshold swaps
+(``runs/vcp_tile_route.rst``, "Threshold swaps after the second round"), with no ``vcp_tile`` row left in
+``signoff/pending``. Every check of the configuration ran, every mode and corner:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  power        3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 103 (control): rtl/tile/vcp_tile.sv:237: 'request_valid || response_valid || reply_valid' stuck at 1, in the logic of load_busy
+   figures: cell_area_um2=5364.6 core_area_um2=8258.1 die_area_um2=8538.6 wire_length_um=2.0511e+05 power_mw=1.2226
+            period_ns=1.111 setup_slack_ns=0.006903 hold_slack_ns=0.003509 timed_endpoints=20352
+   SIGNOFF PASS vcp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile is signed off: setup +6.9 ps, hold +3.5 ps over both modes and all three corners. Against the first
+tree's run: setup -9.7 to +6.9 ps, hold -9.9 to +3.5 ps, cell area 5,487.9 to 5,364.6 um2, wire 223,931 to
+205,114 um, power 1.267 to 1.223 mW. Mutant 103 is the survivor listed in the README (no port shows it).
+
+The project's own scripts on this run's outputs: ``scripts/vt_share.py`` reads an SLVT share of 6.92% of 37,417
+standard cells in the tile (limit 32%).

@@ -35,12 +35,12 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top setup and hold, routed, extracted, after the third ECO round, bump-site build | no negative slack | setup -27.7 ps (TNS -63.6 ps), hold +5.0 ps, 23 slew misses; shift-mode hold -17.4 ps (before the rounds: setup -69.6 ps, hold -51.6 ps, 272 slew misses) | `make top-final`, `runs/vcp_top_route.rst` | `5e7c5f2` |
 | Tile detailed route | no marker | new tree: 0 markers after 27 passes (1 h 38 min on 12 threads); first tree: 0 after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `make tile-route`, `runs/vcp_tile_route.rst` | `22a34d2`; `affd12e` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | new tree: setup +9.2 ps, hold +1.0 ps (tester inputs at the shift mode's earliest), 2 slew misses, 31 clock pins over 60 ps at TT on two leaves; first tree: setup -16.9 ps, hold -24.3 ps, 22 slew misses | first ECO round's check, `runs/vcp_tile_route.rst` | `22a34d2`; `affd12e` |
-| Tile setup and hold, routed, extracted, after the ECO | no negative slack | new tree, two rounds: setup -0.017 ps, hold +3.51 ps in both modes, no slew miss (first round: +0.04 ps, -3.51 ps); first tree, one round: setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `f6ffc5f`; `b27bd85` |
+| Tile setup and hold, routed, extracted, after the ECO | no negative slack | new tree, two rounds and three threshold swaps: setup +6.90 ps, hold +3.51 ps in both modes, no slew miss (after the second round -0.017 ps, after the first +0.04 ps and -3.51 ps); first tree, one round: setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `eef4842`; `f6ffc5f`; `b27bd85` |
 | Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | bump-site build: setup -27.7 ps at SS (func, TNS -281.6 ps with the tiles' own misses); hold -7.7 ps at FF in func and shift (the tiles' intake registers); build before (third ECO round): setup -9.7 ps, hold -11.6 ps at FF in func, -29.4 ps at FF in shift | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | core_clk insertion inside the tile | plan 250 ps | new tree: 257 to 299 ps at SS, mean 273 ps (tree stage), 267 to 319 ps at global route, 195.7 to 264.0 ps as the clock tree path of interim views of its routed database before the ECO; first tree: 326 to 391 ps at SS, mean 363 ps (tree stage), 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`, `runs/vcp_tile_route.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `306d022`; `1b5d9c8`; `b27bd85` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | bump-site build: skew 184.7 ps and insertion 739.9 ps at SS, 167.7 / 590.1 ps at TT, 161.5 / 507.7 ps at FF (44,486 sinks); build before: 214.3 / 759.7 ps at SS | `make clock-skew`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | SLVT share | at most 32% a level | tile 7.65% (2,933 of 38,350); top 1.13% (378 of 33,325, bump-site build), both sign-off netlists | `make vt-share` | `b27bd85`; `9e08c81` |
-| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (drc, lvs, ir 0.14%, gatesim, equiv, rtl and the rest); slack, clocks and electrical fail; with their rows in `signoff/pending` they read OPEN (`--only slack,clocks,electrical`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `521c6af` |
+| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, every mode and corner (setup +6.9 ps, hold +3.5 ps, cell area 5,364.6 um2, power 1.223 mW); first tree: SIGNOFF FAIL on slack, clocks and electrical | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `eef4842`; `521c6af` |
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF OPEN on the bump-site build: 23 checks pass (drc, equiv, rtl, structure, mutants, gatesim, parasitics, power, macros, routing, sdc and the rest); slack, electrical, clocks, ir, lvs (the 'tool:' well row) and levels are open, each with its row in `signoff/pending` (third ECO round of the build before: 21 pass, equiv and rtl open too) | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
 | Top scan shift | every chain | 17 chains shift through the final top of the bump-site build (also the build before) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
