@@ -22,7 +22,11 @@ source flow/common/clock_edits.tcl
 # 234.4 ps at TT on the worst net to 86 ps against 60 ps on the SRAMs'), or
 # its pins spread over 70 um (half perimeter, driver included). Nets over twice that spread are split twice. A net with fewer
 # than 8 loads is split no further.
-set clock_slew_limit 60.0
+# The slew limit keeps 5 ps below sign-off's 60 ps: on the bump-site build, with
+# 60 ps here, 7 clock pins still read over 60 ps at TT after the third round
+# (worst u_decoder.u_traceback.state[4] at 71.6 ps), on nets that the later
+# rounds' buffers and routes had moved after this round judged them.
+set clock_slew_limit 55.0
 set clock_spread_limit 70.0
 
 proc top_clock_split {net_name name levels} {
