@@ -74,3 +74,4 @@ vcp_tile_eco2_newtree,2026-12-22,f6ffc5f,vcp_tile,eco,-0.000017,,0.0035,,0,,,,"s
 vcp_tile_signoff_partial_newtree,2026-12-22,a00b4c1,vcp_tile,signoff,-0.000017,,0.0035,,,,,,"--only slack,clocks,electrical on the new tree after two ECO rounds: clock slew, port skew, load slew and shift hold pass; setup -0.017 ps on 1 endpoint; the rest of the checks not run"
 vcp_tile_eco3_vt,2026-12-22,eef4842,vcp_tile,eco,0.006903,0.0,0.003509,,0,,,,"threshold swaps after the second round: 3 MAJx2 R cells to L (same footprint, no wire changed) on the lane carry chains; setup -0.017 to +6.90 ps, hold +3.51 ps in both modes, no slew miss"
 vcp_tile_signoff_newtree,2026-12-22,eef4842,vcp_tile,signoff,0.006903,0.0,0.003509,,0,5364.6,,,"full sign-off run, every check, mode and corner: SIGNOFF PASS, 27 passed; SLVT share 6.92% (own script)"
+vcp_top_final_signedoff_tile,2026-12-22,7ff2449,vcp_top,eco,0.00628,,-0.03437,0,0,,,,"from the floorplan on the signed-off tile's views: droute 0 violations; rounds setup -60.8/-50.6/-43.9 ps, hold +2.2/-7.4/-34.4 ps, slews 237/209/51; 20 threshold swaps take setup to +6.28 ps on the third round's parasitics; GDS written"
