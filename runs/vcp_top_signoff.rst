@@ -333,3 +333,25 @@ LVS well item tried again
 
 Unchanged: the same count and the same points inside ``u_tile_7``. The 'tool:' row stays, with the tile's own
 wells item in its place.
+
+Run on the build on the signed-off tile's views
+-----------------------------------------------
+
+``signoff run signoff/vcp_top.toml --record -j 12`` at ``53cf9c4`` (signoff 1.6d, 2026-12-22), on the top built at
+``7ff2449`` (``runs/vcp_top_route.rst``, "Build on the tile's signed-off views"), with the tile's SIGNOFF PASS run
+in place:
+
+.. code-block:: text
+
+   figures: cell_area_um2=4629.6 die_area_um2=1.0192e+05 wire_length_um=7.4976e+05 power_mw=130.54
+            setup_slack_ns=0.006278 hold_slack_ns=-0.041806 timed_endpoints=25911
+   SIGNOFF FAIL vcp_top (not signed off): 24 passed; failed: ir, slack; open: lvs, clocks, electrical
+   fail hold/func/FF: -0.041806 ns, in_valid to u_stream_in.port_valid; 26 of 12790 endpoints miss
+   fail hold/func/SS: -0.034371 ns, source_data[446] to stage[0].u_fifo.head_valid/SI; 22 of 12790 endpoints miss
+   fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+   fail slew/func/SS: 51 pins over; worst eco_load_22_125113/A 0.4681 ns (at most 0.32)
+
+Setup passes at every corner (+6.3 ps, after the threshold swaps); the levels check passes with the tile's run. Hold
+misses on 22 to 26 endpoints, 51 load pins read over the slew limit, and the ir check fails; the pending rows still
+carry the bump-site build's figures and were not updated in this run's commit. Flat timing, the skew, power and
+SLVT scripts and the top's scan shift have not run on this build.
