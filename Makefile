@@ -38,7 +38,7 @@ clean:
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) tile-handoff || failed="$$failed tile-flow"; \
+	$(MAKE) tile-handoff tile-views-route || failed="$$failed tile-flow"; \
 	$(MAKE) top-final || failed="$$failed top-flow"; \
 	signoff run signoff/vcp_tile.toml --out $(BUILD)/signoff/vcp_tile || failed="$$failed signoff-tile"; \
 	signoff run signoff/vcp_top.toml --out $(BUILD)/signoff/vcp_top || failed="$$failed signoff-top"; \
@@ -71,5 +71,7 @@ ci-flow:
 	$(MAKE) tile-faults
 	signoff run signoff/vcp_tile.toml --early $(BUILD)/vcp_tile/3_place.odb --out $(BUILD)/signoff/ci_tile_early
 
-ci-top-early: top-synth
+# CI has the placed tile's views alone
+ci-top-early:
+	$(MAKE) top-synth TOP_PLAN_VIEWS=$(BUILD)/vcp_tile/views
 	signoff run signoff/vcp_top.toml --early $(BUILD)/vcp_top/synth.v --out $(BUILD)/signoff/ci_top_early

@@ -83,7 +83,7 @@ export TILE_GRT_ADJUSTMENT TILE_GRT_SETUP_LIMIT TILE_ROUTE_THREADS TILE_FILL_CEL
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) LANES=$(TILE_LANES) TMPDIR=/tmp CLOCK_GATE_LIBERTY=$(TILE_BUILD)/liberty
 
 .PHONY: tile-synth tile-floorplan tile-global tile-place tile-views tile-picture tile-check tile-check-test tile-early tile-faults
-.PHONY: tile-vt-test tile-views-grt tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco1 tile-eco2 tile-eco tile-gds tile-final tile-handoff tile-route-picture
+.PHONY: tile-vt-test tile-views-grt tile-views-route tile-liberty tile-cts tile-grt tile-route tile-fill tile-eco1 tile-eco2 tile-eco tile-gds tile-final tile-handoff tile-route-picture
 
 # Synthesis
 TILE_SYNTH_STAMP = $(TILE_BUILD)/1_synth.stamp --setting LANES=$(TILE_LANES) \
@@ -362,6 +362,25 @@ tile-handoff: tile-final
 	done; \
 	ls $(TILE_HANDOFF_DIR); \
 	$(STAMP) commit $(TILE_BUILD)/9_handoff.stamp
+
+# Interim views of the routed tile before its ECO rounds, written like the hand-off views, so that the top can
+# be placed and routed while the rounds run. Their LEF must equal the hand-off LEF, which the top's first ECO
+# round checks before it reads the hand-off timing.
+TILE_ROUTE_VIEWS := $(TILE_BUILD)/views_route
+TILE_VIEWS_ROUTE_STAMP = $(TILE_BUILD)/6_views_route.stamp \
+  --output $(TILE_ROUTE_VIEWS)/vcp_tile.lef --output $(TILE_ROUTE_VIEWS)/vcp_tile.v \
+  $(foreach corner,ss tt ff,--output $(TILE_ROUTE_VIEWS)/vcp_tile_$(corner).lib) \
+  $(TILE_BUILD)/6_fill.odb $(TILE_SDC) flow/common/platform.mk flow/common/liberty.tcl flow/tile/handoff.tcl
+
+tile-views-route: tile-fill
+	@if $(STAMP) check $(TILE_VIEWS_ROUTE_STAMP); then exit 0; fi; set -e; \
+	for corner in SS TT FF; do \
+	  echo "views from the routed tile: $$corner"; \
+	  $(TILE_ENV) CORNER=$$corner HANDOFF_DB=6_fill TILE_HANDOFF_DIR=$(TILE_ROUTE_VIEWS) \
+	    $(call openroad_tcl,flow/tile/handoff.tcl,$(TILE_BUILD)/6_views_route_$$corner.log); \
+	done; \
+	ls $(TILE_ROUTE_VIEWS); \
+	$(STAMP) commit $(TILE_BUILD)/6_views_route.stamp
 
 # Layout picture of the routed tile
 tile-route-picture: tile-final

@@ -4,7 +4,10 @@ include flow/common/platform.mk
 
 TOP_BUILD := $(BUILD)/vcp_top
 TOP_FLOW := flow/top
+# The top is placed and routed on the routed tile's views from before its ECO rounds, and its own ECO rounds,
+# streaming and sign-off read the hand-off views. The two LEFs must be equal (checked in top-eco1).
 TOP_TILE_VIEWS ?= $(BUILD)/vcp_tile/views
+TOP_PLAN_VIEWS ?= $(BUILD)/vcp_tile/views_route
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/vcp_top.func.sdc
 TOP_THREADS := 4
@@ -13,10 +16,10 @@ TOP_THREADS := 4
 TOP_PLACE_DENSITY := 0.60
 TOP_SYNC_FIRST_STAGE := *_sync.meta$$_DFF_P_
 
-TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
+TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TILE_VIEWS=$(TOP_PLAN_VIEWS) TOP_SDC=$(TOP_SDC) \
 	NUM_THREADS=$(TOP_THREADS) TMPDIR=/tmp
 TOP_OPENROAD := $(OPENROAD) -no_splash -no_init -threads $(TOP_THREADS)
-TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIEWS)/vcp_tile_ff.lib \
+TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib $(TOP_PLAN_VIEWS)/vcp_tile_ff.lib \
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
@@ -24,13 +27,13 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_TILE_VIE
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
-TOP_MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(TOP_TILE_VIEWS)/vcp_tile_ss.lib
+TOP_MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib
 TOP_SYNTH_STAMP = $(TOP_BUILD)/1_synth.stamp --output $(TOP_BUILD)/synth.v \
   $(TOP_RTL) $(TOP_BUILD)/tile_ports.txt $(TOP_FLOW)/synth.tcl flow/common/platform.mk flow/common/cell_count.py
 
 top-synth:
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	@$(PYTHON) $(TOP_FLOW)/tile_ports.py $(TOP_TILE_VIEWS)/vcp_tile_ss.lib $(TOP_BUILD)/tile_ports.txt
+	@$(PYTHON) $(TOP_FLOW)/tile_ports.py $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib $(TOP_BUILD)/tile_ports.txt
 	@if $(STAMP) check $(TOP_SYNTH_STAMP); then exit 0; fi; set -e; \
 	echo "synth: vcp_top"; \
 	BUILD_DIR=$(TOP_BUILD) TMPDIR=/tmp RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
@@ -40,7 +43,7 @@ top-synth:
 
 # Floorplan: die, macros, pins, grid, scan flops
 TOP_FLOORPLAN_STAMP = $(TOP_BUILD)/2_floorplan.stamp --output $(TOP_BUILD)/2_5_scan.odb \
-  $(TOP_BUILD)/synth.v $(TOP_TILE_VIEWS)/vcp_tile.lef flow/common/platform.mk \
+  $(TOP_BUILD)/synth.v $(TOP_PLAN_VIEWS)/vcp_tile.lef flow/common/platform.mk \
   $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macros.py $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/rail_vias.tcl \
   flow/tile/scan_swap.py
 
@@ -174,7 +177,9 @@ TOP_LATE_ENV = $(TOP_ENV) LIBS_SS="$(call mended,$(LIBS_SS))" LIBS_FF="$(call me
 	TOP_GRT_PIN_ADJUSTMENT="$(TOP_GRT_PIN_ADJUSTMENT)" TOP_GRT_SETUP_LIMIT=$(TOP_GRT_SETUP_LIMIT) \
 	TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
 	TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) TOP_CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER)
-TOP_LATE_INPUTS = $(TOP_SDC) constraints/vcp_top.shift.sdc $(TOP_TILE_VIEWS)/vcp_tile_ss.lib \
+TOP_LATE_INPUTS = $(TOP_SDC) constraints/vcp_top.shift.sdc $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib \
+	$(TOP_PLAN_VIEWS)/vcp_tile_ff.lib $(TOP_GATE_LIBS) $(TOP_FLOW)/libs.tcl flow/common/platform.mk flow/common/checks.tcl
+TOP_ECO_INPUTS = $(TOP_SDC) constraints/vcp_top.shift.sdc $(TOP_TILE_VIEWS)/vcp_tile.lef $(TOP_TILE_VIEWS)/vcp_tile_ss.lib \
 	$(TOP_TILE_VIEWS)/vcp_tile_ff.lib $(TOP_GATE_LIBS) $(TOP_FLOW)/libs.tcl flow/common/platform.mk flow/common/checks.tcl
 
 TOP_LIBERTY_STAMP = $(TOP_BUILD)/4_liberty.stamp $(foreach lib,$(TOP_GATE_LIBS),--output $(lib)) \
@@ -285,7 +290,7 @@ TOP_ECO_ENV = $(TOP_LATE_ENV) ECO_DIR=$(TOP_BUILD) ECO_ROUTE_END_ITER=$(TOP_ECO_
   ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   ECO_GRT_ADJUSTMENT="$(foreach layer,M2 M3 M4 M5,$(layer) $(TOP_GRT_ADJUSTMENT)) M6 $(TOP_GRT_UPPER_ADJUSTMENT) M7 $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT)" \
   ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="$(TOP_FILL_CELLS)" \
-  ECO_FREE_PORTS="scan_en test_mode"
+  ECO_FREE_PORTS="scan_en test_mode" TILE_VIEWS=$(TOP_TILE_VIEWS)
 # The repair sessions read flow/top/eco_hold.sdc: the functional constraints with the reset inputs' hold timed
 # as in the shift mode, which the rounds repaired in neither mode before (core_rst_n into its synchronizer
 # -46.7 ps at FF in shift on the third round).
@@ -307,20 +312,22 @@ TOP_ECO_SCRIPTS := $(TOP_ECO_REPAIR_SDC) flow/common/eco.tcl flow/common/eco_rou
 TOP_ECO_STAMP = $(TOP_BUILD)/7_eco.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER)" \
   --output $(TOP_BUILD)/7_eco1.odb --output $(TOP_BUILD)/7_eco1.def --output $(TOP_BUILD)/7_eco1.spef \
-  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS)
+  $(TOP_BUILD)/6_fill.odb $(TOP_BUILD)/6_fill.def $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS)
 TOP_ECO2_STAMP = $(TOP_BUILD)/7_eco2.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER) $(TOP_ECO_SLEW_MARGIN)" \
   --output $(TOP_BUILD)/7_eco2.odb --output $(TOP_BUILD)/7_eco2.def --output $(TOP_BUILD)/7_eco2.spef \
-  $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.def $(TOP_BUILD)/7_eco1.spef $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS) \
   $(TOP_ECO2_EDITS)
 TOP_ECO3_STAMP = $(TOP_BUILD)/7_eco3.stamp \
   --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER)" \
   --output $(TOP_BUILD)/7_eco3.odb --output $(TOP_BUILD)/7_eco3.def \
-  $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.def $(TOP_BUILD)/7_eco2.spef $(TOP_LATE_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.def $(TOP_BUILD)/7_eco2.spef $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS) \
   $(TOP_FLOW)/eco_loads.tcl
 
 top-eco1: top-fill
 	@if $(STAMP) check $(TOP_ECO_STAMP); then exit 0; fi; set -e; \
+	echo "eco: the hand-off LEF against the one the top was placed with"; \
+	$(PYTHON) flow/common/same_lef.py $(TOP_PLAN_VIEWS)/vcp_tile.lef $(TOP_TILE_VIEWS)/vcp_tile.lef; \
 	echo "eco: parasitics of the routed database"; \
 	$(TOP_ECO1_ENV) ECO_EXTRACT_DB=6_fill $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_0_extract.log); \
 	echo "eco: first round, timing, hold, slew and capacitance on extracted parasitics"; \
@@ -370,7 +377,7 @@ TOP_ECO4_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco3 ECO_OUTPUT=7_eco4 ECO_REPORT=eco4
   ECO_VT_MARGIN=$(TOP_VT_MARGIN) ECO_VT_HOLD_GUARD=$(TOP_VT_HOLD_GUARD) ECO_VT_ORDER="R L" ECO_VT_STRICT=0
 TOP_ECO4_STAMP = $(TOP_BUILD)/7_eco4.stamp --setting "$(TOP_VT_MARGIN) $(TOP_VT_HOLD_GUARD) R L 0" \
   --output $(TOP_BUILD)/7_eco4.odb --output $(TOP_BUILD)/7_eco4.def --output $(TOP_BUILD)/7_eco4.spef \
-  $(TOP_BUILD)/7_eco3.odb $(TOP_BUILD)/7_eco3.spef $(TOP_LATE_INPUTS) flow/common/eco_vt.tcl flow/common/footprint.tcl \
+  $(TOP_BUILD)/7_eco3.odb $(TOP_BUILD)/7_eco3.spef $(TOP_ECO_INPUTS) flow/common/eco_vt.tcl flow/common/footprint.tcl \
   flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
 
 top-eco4: top-eco

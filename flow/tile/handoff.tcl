@@ -4,8 +4,9 @@ source flow/common/liberty.tcl
 set out $::env(BUILD_DIR)
 set views $::env(TILE_HANDOFF_DIR)
 set corner [string tolower $::env(CORNER)]
+set source [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "final"}]
 file mkdir $views
-read_db $out/final.odb
+read_db $out/$source.odb
 
 # Constraints without set_driving_cell
 # write_timing_model would count the driver into every arc.

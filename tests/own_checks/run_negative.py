@@ -59,6 +59,12 @@ def cases(work):
           "--netlist", f"{CASES}/scan_shift/small_top.v", "--chains", f"{CASES}/scan_shift/chains_through_tile.json",
           "--work", str(work / "scan_shift_no_tile")],
          1, "whose chain records are not given"),
+        ("same_lef, a pin moved",
+         [python, "flow/common/same_lef.py", f"{CASES}/same_lef/placed.lef", f"{CASES}/same_lef/moved_pin.lef"],
+         1, "differs from"),
+        ("same_lef, no hand-off LEF",
+         [python, "flow/common/same_lef.py", f"{CASES}/same_lef/placed.lef", str(work / "absent.lef")],
+         1, "is missing"),
     ]
 
 
