@@ -78,8 +78,8 @@
       "+test=r8_loader",
       "+test=r9_frames",
       "+test=frames_short_start",
-      "+test=multicast",
-      "+test=isa"
+      "+test=multicast+isa+halt_pop_send",
+      "+test=decode_switch_away+full_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,14 +76,8 @@ class Case:
         With lanes_down, each vector register is written from its last lane to lane 0.
         """
         programs.check_hazards(program)
-        staging = self.staging.setdefault(tile, [0, 0, 0])
         for entry, word in enumerate(program.words):
-            parts = [word & 0xFFFF, (word >> 16) & 0xFFFF, word >> 32]
-            for part in range(3):
-                if parts[part] != staging[part]:
-                    self.write(tile_address(tile, STAGE + part), parts[part])
-                    staging[part] = parts[part]
-            self.write(tile_address(tile, COMMIT + entry), 0)
+            self.commit(tile, entry, word)
         self.write(tile_address(tile, LOOP_START), program.loop_start)
         self.write(tile_address(tile, LOOP_END), program.loop_end)
         self.write(tile_address(tile, LOOP_COUNT), program.loop_count)
@@ -96,13 +90,24 @@ class Case:
         if Instruction.decode(program.words[0]).pop:
             self.read(tile_address(tile, STATUS), value=0x0003)
 
+    def commit(self, tile, entry, word):
+        """One instruction entry, writing only the staging parts that change."""
+        staging = self.staging.setdefault(tile, [0, 0, 0])
+        parts = [word & 0xFFFF, (word >> 16) & 0xFFFF, word >> 32]
+        for part in range(3):
+            if parts[part] != staging[part]:
+                self.write(tile_address(tile, STAGE + part), parts[part])
+                staging[part] = parts[part]
+        self.write(tile_address(tile, COMMIT + entry), 0)
+
     def release(self, *tiles):
         for tile in tiles:
             self.write(tile_address(tile, CTRL), 0)
 
-    def finish(self, expected_results=None):
+    def finish(self, expected_results=None, settled=True):
+        """Result words of this part. A part after which the bench plays another may leave words queued."""
         self.top.run()
-        if not self.top.settled():
+        if settled and not self.top.settled():
             raise CaseError(f"{self.name}: words left in a queue, the streams would not drain")
         results = self.top.results[self.first_result:]
         if expected_results is not None and len(results) != expected_results:
@@ -768,6 +773,218 @@ def case_loader():
     return case, results
 
 
+# HALT with its pop or send bit set, played as parts with no reset between. Two words
+# wait in the held tile's queue before its program is loaded. Each pass from entry 0
+# must send the MOVI's word alone, leave both words queued and stop at the HALT as
+# halted, not waiting, and the hold that follows clears the halted bit. The testbench
+# waits for the tile to drain after each hold, plays the second pass twice, and at the
+# end sends the two queued words out in order.
+
+HALT_TILE = 0
+HALT_IMMEDIATE = 0x1234
+HALT_DONE_STATUS = 0x0226
+HALT_HELD_STATUS = 0x0203
+
+
+def halt_program(halt_line):
+    lines = [f"movi v12, {HALT_IMMEDIATE:#x}, send", halt_line] + ["nop"] * 14
+    return programs.TileProgram("halt", "\n".join(lines) + "\n", 15, 15, 1)
+
+
+def halt_pass(case):
+    case.release(HALT_TILE)
+    case.read(tile_address(HALT_TILE, STATUS), value=HALT_DONE_STATUS)
+    case.write(tile_address(HALT_TILE, CTRL), 1)
+    case.read(tile_address(HALT_TILE, STATUS), value=HALT_HELD_STATUS)
+
+
+@functools.lru_cache(maxsize=None)
+def halt_parts():
+    generator = np.random.default_rng(17)
+    movi_word = pack_word([HALT_IMMEDIATE] * 8)
+    parts = {}
+
+    def keep(case, results, expected):
+        if results != expected:
+            raise CaseError(f"{case.name}: results {[hex(word) for word in results]}, expected {expected}")
+        parts[case.name] = (case, results)
+
+    # Queue two words in the held tile
+    case = Case("halt_pop_send")
+    case.route(HALT_TILE, SAMPLE_SOURCE)
+    case.route(RESULT_DESTINATION, HALT_TILE)
+    queued = random_words(generator, 2)
+    case.feed(queued)
+    keep(case, case.finish(0, settled=False), [])
+
+    # First pass, from the load onwards
+    case = case.next_part("halt_pop_send_first")
+    case.load(HALT_TILE, halt_program("halt pop, send"))
+    case.read(tile_address(HALT_TILE, STATUS), value=HALT_HELD_STATUS)
+    halt_pass(case)
+    keep(case, case.finish(1, settled=False), [movi_word])
+
+    # Second and third passes, which the testbench plays from one folder
+    case = case.next_part("halt_pop_send_again")
+    halt_pass(case)
+    keep(case, case.finish(1, settled=False), [movi_word])
+    third = case.next_part("halt_pop_send_third")
+    halt_pass(third)
+    if third.ring != case.ring or third.finish(1, settled=False) != [movi_word]:
+        raise CaseError(f"{third.name}: the third pass differs from the second")
+
+    # HALT with send alone, then with pop alone
+    case = third
+    for name, line in (("halt_send_only", "halt send"), ("halt_pop_only", "halt pop")):
+        case = case.next_part(name)
+        case.commit(HALT_TILE, 1, assemble(line + "\n")[0])
+        halt_pass(case)
+        keep(case, case.finish(1, settled=False), [movi_word])
+
+    # Send the queued words out behind the MOVI's word
+    case = case.next_part("halt_queue_out")
+    for entry, line in enumerate(["or -, zero, in, send", "or -, zero, in, send", "halt"], 1):
+        case.commit(HALT_TILE, entry, assemble(line + "\n")[0])
+    case.release(HALT_TILE)
+    case.read(tile_address(HALT_TILE, STATUS), value=0x0046)
+    keep(case, case.finish(3), [movi_word] + queued)
+    return parts
+
+
+def halt_part(name):
+    return lambda: halt_parts()[name]
+
+
+# A decoded word waits at the result stream while DEC_CTRL switches the stream away from
+# the decoder. The sample stream goes through a branch-metric tile into the
+# add-compare-select tile, and the testbench holds out_ready low from the first sample
+# until 3000 cycles after the last. Block 0 of the frame then waits at the result
+# stream and the other three blocks are decoded or on their way. Clearing bits 3 and 4
+# must drop those three and send block 0 alone. A second frame is then decoded the same
+# way, and clearing bit 4 alone, with the sample stream switched to the result stream,
+# must send block 0 and then the samples.
+
+SWITCH_METRIC_TILE = 1
+SWITCH_ACS_TILE = 2
+SWITCH_STEPS = 200
+SWITCH_SAMPLES = 20
+
+
+def switch_frame(case, generator):
+    """Feed one terminated frame with out_ready low. Returns the decoded words that wait."""
+    bits = frame_bits(generator, SWITCH_STEPS)
+    soft = viterbi.soft_values(viterbi.encode(bits), 64, 40.0, generator, limit=2047)
+    case.top.hold_results(True)
+    case.feed(soft_words(soft))
+    case.finish(0)
+    waiting = list(case.top.decoded)
+    metrics = [viterbi.branch_metrics(int(a), int(b)) for a, b in soft]
+    check_decoding(case.name, waiting, [bits], metrics)
+    if len(waiting) != 4:
+        raise CaseError(f"{case.name}: {len(waiting)} decoded words wait, expected 4")
+    return waiting
+
+
+@functools.lru_cache(maxsize=None)
+def switch_parts():
+    generator = np.random.default_rng(18)
+    acs = SWITCH_ACS_TILE
+    parts = {}
+
+    case = Case("decode_switch_away")
+    case.load(SWITCH_METRIC_TILE, programs.branch_metric_program(0))
+    case.load(acs, programs.acs_program())
+    case.route(SWITCH_METRIC_TILE, SAMPLE_SOURCE)
+    case.route(acs, SWITCH_METRIC_TILE)
+    case.route(RESULT_DESTINATION, NO_SOURCE)
+    case.write(FRAME_STEPS, SWITCH_STEPS)
+    case.write(DEC_CTRL, DECODER_ENABLE | DECODED_RESULTS | acs)
+    case.release(acs, SWITCH_METRIC_TILE)
+    waiting = switch_frame(case, generator)
+    parts[case.name] = (case, [])
+
+    # Clear bits 3 and 4, then raise out_ready
+    case = case.next_part("decode_switch_away_off")
+    case.write(DEC_CTRL, acs)
+    case.top.hold_results(False)
+    results = case.finish(1)
+    if results != waiting[:1]:
+        raise CaseError(f"{case.name}: the waiting word is not the one sent")
+    parts[case.name] = (case, results)
+
+    # A second frame with the decoded bits selected again
+    case = case.next_part("decode_switch_away_frame")
+    case.write(DEC_CTRL, DECODER_ENABLE | DECODED_RESULTS | acs)
+    waiting = switch_frame(case, generator)
+    parts[case.name] = (case, [])
+
+    # Clear bit 4 alone and route the sample stream to the result stream
+    case = case.next_part("decode_switch_away_samples")
+    case.write(DEC_CTRL, DECODER_ENABLE | acs)
+    case.route(SWITCH_METRIC_TILE, NO_SOURCE)
+    case.route(RESULT_DESTINATION, SAMPLE_SOURCE)
+    samples = random_words(generator, SWITCH_SAMPLES)
+    case.feed(samples)
+    case.top.hold_results(False)
+    results = case.finish(1 + SWITCH_SAMPLES)
+    if results != waiting[:1] + samples:
+        raise CaseError(f"{case.name}: the results are not the waiting word and then the samples")
+    parts[case.name] = (case, results)
+    return parts
+
+
+def switch_part(name):
+    return lambda: switch_parts()[name]
+
+
+# Full rate with a pop in every instruction. Every tile runs one ADD from the input
+# queue, looping on entry 0 with the loop registers at their reset values (start 0,
+# end 0, count 0). In the first part the sample stream goes to all eight tiles and the
+# ADD sends nothing, so the stream moves at the pop rate of the slowest tile. The
+# second part sets the send bit in tile 0 and routes the sample stream through it to
+# the result stream. The testbench plays it on several tiles by rotation, and counts the
+# words taken and sent in a window of 600 cycles.
+
+FULL_RATE_WORDS = 960
+
+
+@functools.lru_cache(maxsize=None)
+def full_rate_parts():
+    generator = np.random.default_rng(19)
+    words = random_words(generator, FULL_RATE_WORDS)
+    pop_word = assemble("add v12, zero, in\n")[0]
+    send_word = assemble("add v12, zero, in, send\n")[0]
+    tiles = range(8)
+
+    case = Case("full_rate")
+    for tile in tiles:
+        case.commit(tile, 0, pop_word)
+    for tile in tiles:
+        case.route(tile, SAMPLE_SOURCE)
+    case.release(*tiles)
+    case.feed(words)
+    parts = {case.name: (case, case.finish(0))}
+
+    # Routes of every other tile are cleared first, so that each rotation starts alike
+    case = case.next_part("full_rate_send")
+    for tile in tiles[1:]:
+        case.route(tile, NO_SOURCE)
+    case.write(tile_address(0, CTRL), 1)
+    case.commit(0, 0, send_word)
+    case.route(0, SAMPLE_SOURCE)
+    case.route(RESULT_DESTINATION, 0)
+    case.release(0)
+    case.feed(words)
+    parts[case.name] = (case, case.finish(FULL_RATE_WORDS))
+    if parts[case.name][1] != words:
+        raise CaseError(f"{case.name}: the words are not passed unchanged")
+    return parts
+
+
+def full_rate_part(name):
+    return lambda: full_rate_parts()[name]
+
+
 CASES = {
     "workload": case_workload,
     "isa": case_isa,
@@ -789,6 +1006,18 @@ CASES = {
     "multicast": case_multicast,
     "loader": case_loader,
     "reverse_route": case_reverse_route,
+    "halt_pop_send": halt_part("halt_pop_send"),
+    "halt_pop_send_first": halt_part("halt_pop_send_first"),
+    "halt_pop_send_again": halt_part("halt_pop_send_again"),
+    "halt_send_only": halt_part("halt_send_only"),
+    "halt_pop_only": halt_part("halt_pop_only"),
+    "halt_queue_out": halt_part("halt_queue_out"),
+    "decode_switch_away": switch_part("decode_switch_away"),
+    "decode_switch_away_off": switch_part("decode_switch_away_off"),
+    "decode_switch_away_frame": switch_part("decode_switch_away_frame"),
+    "decode_switch_away_samples": switch_part("decode_switch_away_samples"),
+    "full_rate": full_rate_part("full_rate"),
+    "full_rate_send": full_rate_part("full_rate_send"),
 }
 
 

@@ -309,6 +309,37 @@ def test_loop_count_then_fall_through_to_halt():
     assert [issue.entry for issue in tile.run()] == [0, 1, 2, 1, 2, 1, 2, 3]
 
 
+@pytest.mark.parametrize("flags", ["pop, send", "pop", "send"])
+def test_halt_takes_no_word_and_sends_nothing(flags):
+    top = Top()
+    tile = top.tiles[3]
+    tile.load_program(assemble(f"movi v12, 0x1234, send\nhalt {flags}\n" + "nop\n" * 14), 15, 15, 1)
+    top.xbar_sel[3] = SAMPLE_SOURCE
+    top.xbar_sel[RESULT_DESTINATION] = 3
+    top.feed([5, 6])
+    top.run()
+    assert top.access(False, tile_address(3, STATUS)) == ("DONE", 0x0203)
+
+    # Every pass sends the MOVI's word alone and stops halted, not waiting, with both words queued
+    for _ in range(3):
+        top.access(True, tile_address(3, CTRL), 0)
+        top.run()
+        assert top.access(False, tile_address(3, STATUS)) == ("DONE", 0x0226)
+        top.access(True, tile_address(3, CTRL), 1)
+        assert top.access(False, tile_address(3, STATUS)) == ("DONE", 0x0203)
+    assert top.results == [pack_word([0x1234] * 8)] * 3
+    assert list(tile.queue) == [5, 6]
+
+
+def test_queue_holds_eight_words():
+    top = Top()
+    top.xbar_sel[6] = SAMPLE_SOURCE
+    top.feed(list(range(10)))
+    top.run()
+    assert list(top.tiles[6].queue) == list(range(8)) and list(top.samples) == [8, 9]
+    assert top.access(False, tile_address(6, STATUS)) == ("DONE", 0x0803)
+
+
 def test_loop_end_after_the_loop_is_an_error():
     with pytest.raises(ProgramError, match="LOOP_END"):
         run_alone("movi v0, 1\nmovi v1, 2\n" + "nop\n" * 14, loop=(1, 1, 2))
@@ -645,6 +676,27 @@ def test_clearing_bit_3_drops_the_frame_but_not_the_word_at_the_output():
     top.feed(metrics[1])
     top.run()
     assert gen_cases.decoded_bits(top.results) == frames[1]
+
+
+@pytest.mark.parametrize("dec_ctrl", [4, 0x08 | 4])
+def test_switching_away_drops_every_decoded_word_but_the_one_at_the_output(dec_ctrl):
+    generator = np.random.default_rng(33)
+    top = acs_top(4, 200)
+    top.access(True, DEC_CTRL, 0x18 | 4)
+    bits = gen_cases.frame_bits(generator, 200)
+    top.hold_results(True)
+    top.feed([pack_word(viterbi.branch_metrics(64 * (1 - 2 * a), 64 * (1 - 2 * b))) for a, b in viterbi.encode(bits)])
+    top.run()
+    assert len(top.decoded) == 4
+    waiting = top.decoded[:1]
+
+    # Only the word at the output leaves, then the samples that the result stream now takes
+    top.access(True, DEC_CTRL, dec_ctrl)
+    top.xbar_sel[4] = 0xF
+    top.xbar_sel[RESULT_DESTINATION] = SAMPLE_SOURCE
+    top.feed([7, 8])
+    top.hold_results(False)
+    assert top.results == waiting + [7, 8]
 
 
 def test_held_words_leave_in_order_on_release():

@@ -8,7 +8,7 @@ from vcp_isa import Instruction, OPCODES, ELEMENTS, signed16
 LANES = 8
 ENTRIES = 16
 REGISTERS = 12
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 8
 HAZARD_DISTANCE = 5
 FRAME_START_BIT = 64
 START_PENALTY = 0x1000
@@ -112,6 +112,15 @@ def _lanewise(function, *operands):
 
 def operation(ins):
     return ins.op if ins.op in DEFINED else NOP
+
+
+def pops(ins):
+    """A HALT takes no word, whatever its pop bit says."""
+    return bool(ins.pop) and operation(ins) != HALT
+
+
+def sends(ins):
+    return bool(ins.send) and operation(ins) != HALT
 
 
 def reads_of(ins):
@@ -223,11 +232,13 @@ class Tile:
         if self.hold or self.halted or self.queue:
             return False
         word = self.program[self.pc]
-        return word is not None and Instruction.decode(word).pop == 1
+        return word is not None and pops(Instruction.decode(word))
 
     def status(self):
-        return (self.hold | int(self.drained()) << 1 | int(self.halted) << 2
-                | int(self.waiting()) << 3 | self.pc << 4 | len(self.queue) << 8)
+        # The hold clears the halted bit and reads the program counter as entry 0
+        running = not self.hold
+        return (self.hold | int(self.drained()) << 1 | int(self.halted and running) << 2
+                | int(self.waiting()) << 3 | (self.pc if running else 0) << 4 | len(self.queue) << 8)
 
     def access(self, write, address, data=0):
         """Loader request at tile address a. Returns (ok, read data)."""
@@ -314,7 +325,7 @@ class Tile:
         word = self.program[self.pc]
         if word is None:
             raise ProgramError(f"{self.name}: entry {self.pc} issued but never loaded")
-        return Instruction.decode(word).pop == 1
+        return pops(Instruction.decode(word))
 
     def _operand(self, register, code, index):
         values = [0] * self.lanes if register >= REGISTERS else self.registers[register]
@@ -345,21 +356,20 @@ class Tile:
             raise ProgramError(f"{self.name}: entry {entry} issued but never loaded")
         ins = Instruction.decode(word)
         op = operation(ins)
-        if op == HALT and (ins.pop or ins.send):
-            raise ProgramError(f"{self.name}: entry {entry} HALT with pop or send is not defined")
+        pop = pops(ins)
         result = Issue(entry, ins)
-        queue_for_b = ins.pop and op != ACS
+        queue_for_b = pop and op != ACS
 
         # A pop may wait at issue while earlier writes complete, so any write still in
         # flight may or may not be seen by a later read
-        if ins.pop:
+        if pop:
             for record in self.in_flight:
                 record.uncertain = True
         self._check_timing(entry, reads_of(ins))
 
         # Pop the input queue
         head = None
-        if ins.pop:
+        if pop:
             if not self.queue:
                 raise ProgramError(f"{self.name}: pop issued on an empty queue")
             head = self.queue.popleft()
@@ -420,7 +430,7 @@ class Tile:
             outcome, written, bits = self._acs(ins, head, a, b, entry)
             result.decision = (ins.index, bits)
 
-        if ins.send:
+        if sends(ins):
             if None in outcome:
                 raise ProgramError(f"{self.name}: entry {entry} sends an undefined lane")
             result.word = sum(value << (16 * lane) for lane, value in enumerate(outcome[:ELEMENTS]))

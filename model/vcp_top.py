@@ -126,12 +126,12 @@ class Top:
             return True, 0 if write else self.xbar_sel[address - XBAR_SEL]
         if address == DEC_CTRL:
             if write:
-                # Setting bit 3 starts a frame, and clearing it also drops the decoded words not yet sent,
-                # except one that already waits at the result stream
+                # Setting bit 3 starts a frame. Clearing bit 3 or bit 4 drops the decoded words not yet
+                # sent, except one that already waits at the result stream.
                 if (data ^ self.dec_ctrl) & DECODER_ENABLE:
                     self.decoder.start_frame()
                     self.frame_words = 0
-                if self.dec_ctrl & DECODER_ENABLE and not data & DECODER_ENABLE:
+                if self.dec_ctrl & ~data & (DECODER_ENABLE | DECODED_RESULTS):
                     del self.decoded[1:]
                 self.dec_ctrl = data & 0x1F
             return True, 0 if write else self.dec_ctrl

@@ -259,6 +259,12 @@ module vcp_tb;
   longint out_cycle [0:WORDS-1];
   real out_time [0:WORDS-1];
 
+  // words taken and sent in a window of the stream
+  longint rate_from = -1;
+  longint rate_to = -1;
+  int rate_taken = 0;
+  int rate_sent = 0;
+
   always @(negedge core_clk) begin
     if (restarts_seen != stream_restarts) begin
       restarts_seen = stream_restarts;
@@ -279,6 +285,7 @@ module vcp_tb;
     if (in_valid && in_ready && checking) begin
       in_index++;
       last_move = cycle;
+      if (cycle >= rate_from && cycle < rate_to) rate_taken++;
       if (gap_max > 0) begin
         stream_random = xorshift(stream_random);
         if (gap_long > 0 && in_index % 16 == 0) gap_left = 1 + gap_long;
@@ -322,6 +329,7 @@ module vcp_tb;
       out_time[out_index] = $realtime;
       out_index++;
       last_move = cycle;
+      if (cycle >= rate_from && cycle < rate_to) rate_sent++;
     end
   end
 
@@ -756,7 +764,7 @@ module vcp_tb;
       ring_read(RESET_TABLE[i][47:32], RESET_TABLE[i][31:16], RESET_TABLE[i][15:0], STATUS_DONE, i == 0 ? 2 : 0);
     for (int t = 0; t < TILES; t++) begin
       ring_read(tile_address(t, CTRL), 16'h0001, 16'h0001);
-      ring_read(tile_address(t, STATUS), 16'h0003, 16'h07FF);
+      ring_read(tile_address(t, STATUS), 16'h0003, 16'h0FFF);
       if (!every_register) continue;
       ring_read(tile_address(t, LOOP_START), 16'h0000, 16'h000F);
       ring_read(tile_address(t, LOOP_END), 16'h0000, 16'h000F);
@@ -871,7 +879,7 @@ module vcp_tb;
     end
 
     // The stalled add-compare-select tile still answers, with a full input queue
-    ring_read(tile_address(7, STATUS), 16'h0400, 16'h070F);
+    ring_read(tile_address(7, STATUS), 16'h0800, 16'h0F0F);
     ring_go();
     note($sformatf("input stopped at word %0d of %0d, TOP_STATUS flags seen %04h", in_index, in_count, status_seen));
     if (in_index >= in_count || in_index != taken) fail("input words were still taken at the end of the hold");
@@ -945,7 +953,7 @@ module vcp_tb;
     note($sformatf("input stopped at word %0d of %0d, TOP_STATUS %04h", in_index, in_count, status_seen));
 
     // The stalled tile still answers, with a full input queue
-    ring_read(tile_address(4, STATUS), 16'h0400, 16'h070F);
+    ring_read(tile_address(4, STATUS), 16'h0800, 16'h0F0F);
     ring_go();
     if (out_index != 0) fail("result words left with no destination named");
     if (!status_seen[top_shadow[8][2:0]] || !status_seen[9])
@@ -1389,7 +1397,7 @@ module vcp_tb;
     configure();
 
     // The case releases tile 2 with nothing routed to it, so it waits at entry 0
-    ring_read(tile_address(7, STATUS), 16'h000A, 16'h07FF);
+    ring_read(tile_address(7, STATUS), 16'h000A, 16'h0FFF);
     ring_go();
     spread = 12000 / (in_count > 0 ? in_count : 1);
     set_gaps(0, spread);
@@ -1527,10 +1535,168 @@ module vcp_tb;
     stream_stop();
   endtask
 
+  // parts of a case that follow each other with no reset between
+
+  task automatic restart_stream();
+    stream_restarts++;
+    wait (restarts_seen == stream_restarts);
+  endtask
+
+  // Restart the stream before the part's ring transactions, so that a result word that leaves
+  // during them is checked against this part.
+  task automatic start_part(input string name, input int rotation);
+    load_case(name, rotation);
+    restart_stream();
+    configure();
+  endtask
+
+  task automatic wait_drained(input int tile);
+    logic [15:0] value;
+    for (int reads = 0; ; reads++) begin
+      read_value(tile_address(tile, STATUS), value);
+      if (value[1:0] == 2'b11) break;
+      if (reads >= 20) fail($sformatf("tile %0d not held and drained, STATUS %04h", tile, value));
+    end
+  endtask
+
+  // HALT with its pop or send bit set takes no word and sends nothing. Two words wait in the queue
+  // of held tile 5 before its program is loaded. Each pass from entry 0 must send the MOVI's word
+  // alone and stop at the HALT as halted, not waiting, with both words queued, and the tile is held
+  // and drained between passes. The last part sends the two words out behind the MOVI's word.
+  localparam int HALT_TILE = 5;
+
+  task automatic test_halt_pop_send();
+    string parts [7] = '{"halt_pop_send", "halt_pop_send_first", "halt_pop_send_again", "halt_pop_send_again",
+                         "halt_send_only", "halt_pop_only", "halt_queue_out"};
+    power_up();
+    foreach (parts[i]) begin
+      start_part(parts[i], HALT_TILE);
+      note($sformatf("stream %s", parts[i]));
+      stream_start(in_count);
+      finish_stream(100);
+      stream_stop();
+      if (i > 0 && i < 6) wait_drained(HALT_TILE);
+    end
+  endtask
+
+  // A decoded word waits at the result stream while DEC_CTRL switches the stream away from the
+  // decoder. Tile 5 forms branch metrics for the add-compare-select loop on tile 6. Each frame is
+  // streamed with out_ready low until 3000 cycles after its last sample word is taken, so that block
+  // 0 waits with out_valid at 1 and later blocks are decoded behind it. The part after each frame
+  // clears DEC_CTRL bits 3 and 4, or bit 4 alone with the sample stream routed to the result
+  // stream, and then raises out_ready. Only block 0 and then the samples may leave.
+  localparam int SWITCH_ROTATION = 4;
+  localparam int SWITCH_WAIT = 3000;
+
+  task automatic test_decode_switch_away();
+    string parts [4] = '{"decode_switch_away", "decode_switch_away_off", "decode_switch_away_frame",
+                         "decode_switch_away_samples"};
+    power_up();
+    foreach (parts[i]) begin
+      if (i % 2 == 0) hold_results(1'b1);
+      start_part(parts[i], SWITCH_ROTATION);
+      note($sformatf("stream %s with out_ready low", parts[i]));
+      stream_start(in_count);
+      if (i % 2 == 0) begin
+        for (int waited = 0; in_index < in_count; waited++) begin
+          if (waited > 20000) fail($sformatf("case %s: %0d of %0d sample words taken", case_name, in_index, in_count));
+          @(posedge core_clk);
+        end
+        repeat (SWITCH_WAIT) @(posedge core_clk);
+        @(negedge core_clk);
+        if (out_valid !== 1'b1)
+          fail($sformatf("case %s: no decoded word waits at the result stream %0d cycles after the last sample", case_name, SWITCH_WAIT));
+        note("a decoded word waits at the result stream");
+      end else begin
+        repeat (100) @(posedge core_clk);
+        note("raise out_ready");
+        hold_results(1'b0);
+      end
+      finish_stream(300);
+      stream_stop();
+    end
+  endtask
+
+  // A tile that pops in every instruction takes a word every cycle. The stream offers a word every
+  // cycle with out_ready at 1, and the words taken and sent are counted over 600 cycles after the
+  // first 300. In the first part the stream goes to all eight tiles, which send nothing, so it moves
+  // at the pops of the slowest. The second part passes it through one tile to the result stream, on
+  // tiles 0, 3 and 7.
+  localparam int RATE_SKIP = 300;
+  localparam int RATE_WINDOW = 600;
+  localparam int RATE_MIN = 594;
+
+  task automatic test_full_rate();
+    int rotations [4] = '{0, 0, 3, 7};
+    string what;
+    power_up();
+    foreach (rotations[i]) begin
+      start_part(i == 0 ? "full_rate" : "full_rate_send", rotations[i]);
+      what = i == 0 ? "every tile, pop only" : $sformatf("tile %0d, pop and send", rotations[i]);
+      note($sformatf("stream %s, %s", case_name, what));
+      stream_start(in_count);
+      rate_taken = 0;
+      rate_sent = 0;
+      rate_from = cycle + RATE_SKIP;
+      rate_to = rate_from + RATE_WINDOW;
+      while (cycle <= rate_to) @(posedge core_clk);
+      note($sformatf("%s: %0d words taken and %0d sent in %0d cycles", what, rate_taken, rate_sent, RATE_WINDOW));
+      if (rate_taken < RATE_MIN || (i > 0 && rate_sent < RATE_MIN))
+        fail($sformatf("%s: %0d words taken and %0d sent in %0d cycles, expected at least %0d", what, rate_taken,
+                       rate_sent, RATE_WINDOW, RATE_MIN));
+      finish_stream(100);
+      stream_stop();
+    end
+  endtask
+
+  // Return the streams to their defaults before the next test of a run
+  task automatic end_test();
+    ring_go();
+    stream_stop();
+    set_gaps(0, 0);
+    set_back_pressure(0, 1);
+    hold_results(1'b0);
+    restart_stream();
+  endtask
+
+  // one test of a run
+  task automatic run_test(input string name);
+    if (name == "workload") test_workload();
+    else if (name == "r1_result_hold") test_result_hold();
+    else if (name == "r3_r4_mac_mix_stalls") test_stalls();
+    else if (name == "stall_routes") test_stall_routes();
+    else if (name == "r5_sparse") test_sparse();
+    else if (name == "r6_ring_resets") test_ring_resets();
+    else if (name == "r7_core_resets") test_core_resets();
+    else if (name == "r8_loader") test_loader();
+    else if (name == "r9_frames") test_frames();
+    else if (name == "frames_short_start") test_frames_short_start();
+    else if (name == "multicast") begin
+      power_up();
+      test_case("multicast", 2, 6, 12);
+      check_top_registers();
+    end else if (name == "isa") begin
+      power_up();
+      test_case("isa", 0, 3, 12);
+      core_reset(1'b0);
+      test_case("isa", 2, 3, 12);
+      core_reset(1'b0);
+      test_case("isa", 4, 3, 12);
+      core_reset(1'b0);
+      test_case("isa", 6, 3, 12);
+      check_top_registers();
+    end else if (name == "halt_pop_send") test_halt_pop_send();
+    else if (name == "decode_switch_away") test_decode_switch_away();
+    else if (name == "full_rate") test_full_rate();
+    else fail($sformatf("unknown test %s", name));
+  endtask
+
   // sequence
 
   initial begin
     real limit_us = 250.0;
+    int first_test = 0;
+    int tests_run = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("seed=%d", seed));
@@ -1546,32 +1712,17 @@ module vcp_tb;
       end
     join_none
 
-    if (test_name == "workload") test_workload();
-    else if (test_name == "r1_result_hold") test_result_hold();
-    else if (test_name == "r3_r4_mac_mix_stalls") test_stalls();
-    else if (test_name == "stall_routes") test_stall_routes();
-    else if (test_name == "r5_sparse") test_sparse();
-    else if (test_name == "r6_ring_resets") test_ring_resets();
-    else if (test_name == "r7_core_resets") test_core_resets();
-    else if (test_name == "r8_loader") test_loader();
-    else if (test_name == "r9_frames") test_frames();
-    else if (test_name == "frames_short_start") test_frames_short_start();
-    else if (test_name == "multicast") begin
-      power_up();
-      test_case("multicast", 2, 6, 12);
-      check_top_registers();
-    end else if (test_name == "isa") begin
-      power_up();
-      test_case("isa", 0, 3, 12);
-      core_reset(1'b0);
-      test_case("isa", 2, 3, 12);
-      core_reset(1'b0);
-      test_case("isa", 4, 3, 12);
-      core_reset(1'b0);
-      test_case("isa", 6, 3, 12);
-      check_top_registers();
+    // Run the tests that the name lists, joined by "+", each from power-up
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != "+") continue;
+      if (first_test < i) begin
+        if (tests_run > 0) end_test();
+        run_test(test_name.substr(first_test, i - 1));
+        tests_run++;
+      end
+      first_test = i + 1;
     end
-    else fail($sformatf("unknown test %s", test_name));
+    if (tests_run == 0) fail("no test named");
 
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("run %s complete", test_name));
