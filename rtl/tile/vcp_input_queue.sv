@@ -17,13 +17,13 @@ module vcp_input_queue (
   output logic         in_credit,
   output logic [127:0] head,
   output logic         empty,
-  output logic [2:0]   occupancy
+  output logic [3:0]   occupancy
 );
 
-  logic [3:0][127:0] words;
+  logic [7:0][127:0] words;
   logic [127:0]      arrival_data;
-  logic [2:0]        write_pointer;
-  logic [2:0]        read_pointer;
+  logic [3:0]        write_pointer;
+  logic [3:0]        read_pointer;
 
   // Capture the arriving word
   always_ff @(posedge write_clk) begin
@@ -34,18 +34,18 @@ module vcp_input_queue (
   // Store it
   always_ff @(posedge write_clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
+      write_pointer <= 4'd0;
     end else if (arriving) begin
-      write_pointer <= write_pointer + 3'd1;
+      write_pointer <= write_pointer + 4'd1;
     end
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < 8; e++) begin : g_entry
     logic         entry_enable;
     logic         entry_clk;
     logic [127:0] word;
 
-    assign entry_enable = arriving && !reset && write_pointer[1:0] == 2'(e);
+    assign entry_enable = arriving && !reset && write_pointer[2:0] == 3'(e);
 
     vcp_clock_gate u_gate (
       .clk         (write_clk),
@@ -64,18 +64,18 @@ module vcp_input_queue (
   // Pop and return the credit
   always_ff @(posedge read_clk) begin
     if (reset) begin
-      read_pointer <= 3'd0;
+      read_pointer <= 4'd0;
       in_credit <= 1'b0;
     end else if (advance) begin
-      read_pointer <= read_pointer + {2'd0, pop};
+      read_pointer <= read_pointer + {3'd0, pop};
       in_credit <= pop;
     end
   end
 
   always_comb begin
     head = '0;
-    for (int e = 0; e < 4; e++) begin
-      head |= words[e] & {128{read_pointer[1:0] == 2'(e)}};
+    for (int e = 0; e < 8; e++) begin
+      head |= words[e] & {128{read_pointer[2:0] == 3'(e)}};
     end
   end
 
@@ -84,10 +84,10 @@ module vcp_input_queue (
 
   // Every pop moves the read pointer by one and raises the credit at the same edge
   credit_per_pop: assert property (@(posedge read_clk) disable iff (reset)
-    $past(reset) || ($past(advance) ? 3'(read_pointer - $past(read_pointer)) == {2'd0, in_credit}
+    $past(reset) || ($past(advance) ? 4'(read_pointer - $past(read_pointer)) == {3'd0, in_credit}
                                     : read_pointer == $past(read_pointer) && in_credit == $past(in_credit)));
 
-  never_overflows: assert property (@(posedge write_clk) disable iff (reset) !(arriving && occupancy == 3'd4));
+  never_overflows: assert property (@(posedge write_clk) disable iff (reset) !(arriving && occupancy == 4'd8));
 
   never_pops_empty: assert property (@(posedge read_clk) disable iff (reset) !(pop && empty));
 

@@ -21,7 +21,7 @@ module vcp_sequencer
 
   // Pipeline state
   input  logic         queue_empty,
-  input  logic [2:0]   queue_occupancy,
+  input  logic [3:0]   queue_occupancy,
   input  logic         in_flight,
   input  logic         out_valid,
   input  logic         dec_valid,
@@ -99,12 +99,22 @@ module vcp_sequencer
   end
 
   // Fetch
-  logic [3:0] program_counter;
+  logic [3:0]   program_counter;
+  instruction_t entry_word;
 
   always_comb begin
-    fetched = '0;
+    entry_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      fetched |= entries[e] & {INSTRUCTION_BITS{program_counter == 4'(e)}};
+      entry_word |= entries[e] & {INSTRUCTION_BITS{program_counter == 4'(e)}};
+    end
+  end
+
+  // Clear a HALT's pop and send bits here, so that it neither waits for nor takes a word, and sends nothing
+  always_comb begin
+    fetched = entry_word;
+    if (entry_word.operation == OP_HALT) begin
+      fetched.pop = 1'b0;
+      fetched.send = 1'b0;
     end
   end
 
@@ -145,6 +155,6 @@ module vcp_sequencer
   assign drained = !in_flight && !out_valid && !dec_valid;
   assign idle = drained && (halted || waiting);
 
-  assign status = {5'd0, queue_occupancy, program_counter, waiting, halted, drained, hold};
+  assign status = {4'd0, queue_occupancy, program_counter, waiting, halted, drained, hold};
 
 endmodule

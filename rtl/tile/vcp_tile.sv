@@ -241,7 +241,7 @@ module vcp_tile
   logic         pop;
   logic [127:0] head;
   logic         queue_empty;
-  logic [2:0]   queue_occupancy;
+  logic [3:0]   queue_occupancy;
 
   vcp_input_queue u_queue (
     .write_clk   (intake_clk),

@@ -21,7 +21,7 @@ module vcp_crossbar (
   input  logic              result_ready
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;
+  localparam logic [3:0] CREDITS = 4'd8;
 
   logic [8:0][3:0]   select;
   logic [8:0][8:0]   choice;
@@ -91,7 +91,7 @@ module vcp_crossbar (
   // Serve each tile input
   for (genvar d = 0; d < 8; d++) begin : destination
     logic         credit_return;
-    logic [2:0]   credit;
+    logic [3:0]   credit;
     logic         valid;
     logic         word_start;
     logic [127:0] word;
@@ -108,14 +108,14 @@ module vcp_crossbar (
       end else begin
         credit_return <= tile_in_credit[d] && !tile_stall[d];
         if (send[d] && !credit_return)
-          credit <= credit - 3'd1;
+          credit <= credit - 4'd1;
         else if (credit_return && !send[d])
-          credit <= credit + 3'd1;
+          credit <= credit + 4'd1;
         valid <= send[d];
       end
     end
 
-    assign ready[d] = credit != 3'd0;
+    assign ready[d] = credit != 4'd0;
 
     // Register beside the tile
     vcp_clock_gate u_data_gate (
@@ -136,11 +136,11 @@ module vcp_crossbar (
     assign tile_in_valid[d] = valid;
     assign tile_in_data[d] = data;
 
-    // Check credits within 0 to 4
+    // Check credits within 0 to 8
     assert property (@(posedge core_clk) disable iff (!core_rst_n)
       credit <= CREDITS);
     assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      !(send[d] && credit == 3'd0));
+      !(send[d] && credit == 4'd0));
     assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !(credit_return && !send[d] && credit == CREDITS));
   end

@@ -224,6 +224,7 @@ module vcp_top (
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .decoded_select(dec_ctrl[4]),
+    .decoder_enable(dec_ctrl[3]),
     .crossbar_valid(result_valid),
     .crossbar_data(result_data),
     .decoded_valid(decoded_valid),
