@@ -113,10 +113,10 @@ assertion or flow run that covers it. Bench runs are named by their plusargs
    * - S1
      - A stalled tile holds ``in_credit`` high, as it holds ``out_valid``. If a tile pops a word in the cycle in
        which a 20-cycle stall starts and its source FIFO still holds words, a top that counted the pulse in every
-       stalled cycle would send about 20 words into a 4-entry input queue.
+       stalled cycle would send about 20 words into an 8-entry input queue.
      - High
      - Already handled. The crossbar takes a credit only in a cycle in which that tile was not stalled, and an
-       assertion holds every credit count within 0 to 4.
+       assertion holds every credit count within 0 to 8.
      - Bench run ``test=stall_routes``: tile 0 pops every cycle that it runs, from a full FIFO 3, while short
        releases of ``out_ready`` stall it for 17 to 24 cycles at a time, and every result word is checked
        against the model.

@@ -101,8 +101,8 @@ Each domain has its own reset. A reset of one domain alone has these effects.
    * - ``core_rst_n`` low
      - ``in_ready`` and ``out_valid`` are 0. Every stage FIFO, input queue, credit count, stall and the survivor
        ring are emptied. Every tile is held, and every tile clock gate is open so that idle and stalled tiles are
-       reset too. The ring node answers a write or read with status RESET, and a request already outstanding ends
-       with status ERROR.
+       reset too. The ring node answers a write or read with status RESET. A request already outstanding ends as the
+       Configuration ring section states.
      - Every top and tile configuration register holds its reset value. Instruction buffers, vector registers and
        accumulators keep no defined contents, so you must load the programs and data again.
    * - ``ring_rst_n`` low
@@ -128,8 +128,8 @@ byte that enters is sent on one ``ring_clk`` cycle later, changed only where thi
 
 A packet is six bytes with ``ring_in_valid`` high in consecutive cycles. The first byte with the strobe high after a
 cycle with it low starts a packet, and so does the seventh of an unbroken run, so packets may follow each other with
-no gap. A cycle with the strobe low inside a packet ends it early. A short packet is sent on unchanged and starts no
-request.
+no gap. A cycle with the strobe low inside a packet ends it early. A short packet starts no request, and its bytes that
+passed before the cut keep their changes.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +204,17 @@ Packets for other nodes are sent on unchanged.
      - 0x7
      - Reserved operation
 
-The status is decided when byte 1 passes. A packet that is cut short after an ACCEPTED status starts no request,
-and the node is then free again. The bytes that passed before the cut keep their changes. When the core domain is
-in reset, RESET is answered ahead of BUSY.
+The status is decided when byte 1 passes, and bytes 2 to 5 of a POLL report that request in that state. A packet
+cut short after an ACCEPTED status leaves the node free again. When the core domain is in reset, RESET is
+answered ahead of BUSY.
 
 Each domain holds a record of its own reset until the other domain has answered it, so a reset of any length
 that its synchronizer takes is seen on both sides. After a core reset the core takes no request until the node has
 returned its side of the handshake to idle, and the node answers RESET until then, which is a few ``ring_clk``
 cycles after the core reset is released. After a ring reset the core likewise returns its side to idle before the
-node starts a new request. A request that has reached the core when the core reset starts ends with ERROR and is
-never carried out, then or later. One that reaches the core only after both sides are idle again completes
+node starts a new request. A request outstanding when the core reset starts ends with ERROR, unless the core
+carried it out before the reset acted, when it ends with DONE or ERROR. It is never carried out after the reset.
+One that reaches the core only after both sides are idle again completes
 normally. Only one request can be outstanding, so a master writes, then polls until it
 reads DONE or ERROR. A request takes a few ``ring_clk`` cycles to cross into the core domain and back, plus the
 target's own time (four ``core_clk`` cycles for a tile register).
@@ -263,7 +264,7 @@ Top registers
      - ``TOP_STATUS``
      - RO
      - 
-     - Bits 7:0: full flags of the stage FIFOs. Bit 8: survivor ring full. Bit 9: some stage is stalled.
+     - Bits 7:0: full flags of the stage FIFOs (set from 64 of 66 words). Bit 8: survivor ring full. Bit 9: some stage is stalled.
 
 Tile registers
 ~~~~~~~~~~~~~~
@@ -285,13 +286,16 @@ Tile ``t`` answers at 0x1000 + 0x200 t + ``a``, with ``a`` from the table. A til
      - RW
      - 1
      - Bit 0: hold. Setting it stops issue after the current instruction, lets the pipeline drain and keeps the
-       clock on. Clearing it starts the program at entry 0 with the loop count reloaded.
+       clock on. Clearing it starts the program at entry 0 with the loop count reloaded. Instructions issued
+       before the hold complete, also across a release, and count in the issue distances of the restarted program.
    * - 0x001
      - ``STATUS``
      - RO
      -
-     - Bit 0: held. Bit 1: drained (no instruction in flight, ``out_valid`` and ``dec_valid`` at 0). Bit 2: halted.
-       Bit 3: waiting on an empty input queue (0 while held). Bits 7:4: program counter. Bits 10:8: input queue occupancy.
+     - Bit 0: held. Bit 1: drained (no instruction in flight, ``out_valid`` and ``dec_valid`` at 0). Bit 2: halted
+       (a HALT has issued since the last release; the hold clears it). Bit 3: waiting on an empty input queue
+       (0 while held). Bits 7:4: program counter, the entry that issues next (after a HALT, the entry that would
+       follow it; 0 while held). Bits 11:8: input queue occupancy (0 to 8).
    * - 0x002
      - ``LOOP_START``
      - RW
@@ -333,7 +337,7 @@ Tile instruction set
 
 A tile issues at most one instruction per cycle, in order, from its 16-entry instruction buffer. It has 12 vector
 registers ``v0`` to ``v11`` of ``L`` elements, one 32-bit accumulator per lane, a lane mask of ``L`` bits, a
-branch-metric word of four elements, a 4-entry input queue and an output port.
+branch-metric word of four elements, an 8-entry input queue and an output port.
 
 Instruction word
 ~~~~~~~~~~~~~~~~
@@ -555,7 +559,7 @@ the input queue's write side and the load logic in the same cycle, so their path
    * - ``in_data``, ``in_valid``
      - in
      - 128, 1
-     - Input word. The top sends only against credits, so the 4-entry queue never overflows.
+     - Input word. The top sends only against credits, so the 8-entry queue never overflows.
    * - ``in_credit``
      - out
      - 1
@@ -602,7 +606,7 @@ Stage crossbar and stall
 Each destination takes the words of the source that its ``XBAR_SEL`` names. Several destinations may name one
 source, which is multicast: every one of them gets every word of that source, in order. No two sources ever meet on
 one destination, because each destination names exactly one. A source moves a word when every destination that
-names it can take one: a tile input when the top holds a credit for it (4 after reset, one spent per word, one
+names it can take one: a tile input when the top holds a credit for it (8 after reset, one spent per word, one
 returned per ``in_credit``), the result stream when its output register is free. A source that no destination
 names keeps its words, and they go in order to the destination that names it next. You should change ``XBAR_SEL`` only while the streams are quiet, because words in flight
 at that moment can go to either the old or the new destination.
@@ -654,4 +658,5 @@ With bit 4 set, destination 8 of the crossbar takes no words, so its source keep
 names it. With bit 4 clear the decoder keeps decoding and drops its words, so that a decoder whose output is not selected
 never stalls the add-compare-select tile. Clearing bit 3 empties the survivor ring and the traceback, so you should change
 ``DEC_CTRL`` only while the streams are quiet. A decoded word that already waits at the result stream, with
-``out_valid`` at 1, stays there until it moves, as the stream rule requires.
+``out_valid`` at 1, stays there until it moves, as the stream rule requires. Once bit 3 or bit 4 is clear, no other
+decoded word leaves.

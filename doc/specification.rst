@@ -100,7 +100,10 @@ at edges ``n`` and ``n+1``, and none after. The full flag therefore rises at 64 
 The nine sources of the crossbar are the eight FIFO heads and the sample stream. Each source drives a 128-bit bus
 along the spine, and each of the nine destinations (the eight tile inputs and the result stream) has its own 9:1
 select and register beside its tile or port. A source moves a word when every destination that selects it can take
-it. Tile inputs work against credits: the input queue holds 4 words, so the top starts with 4 credits per tile.
+it. Tile inputs work against credits. A credit takes 6 cycles to go round: the pop with its registered
+``in_credit``, the top's credit return register, the credit count, the destination register, the tile's arrival
+register, and the queue write, after which the next pop sees the word. The input queue therefore holds 8 words and
+the top starts with 8 credits per tile, so a tile that pops on every instruction still issues one a cycle.
 
 Latency
 ~~~~~~~
@@ -116,7 +119,9 @@ The decision words of the configured ACS tile are packed into one 64-bit word pe
 ``fakeregfile_128x64`` macros, used as a ring of four blocks of 64 steps. While block ``n`` is written, the
 traceback reads block ``n-1`` from state 0 to converge and then block ``n-2`` to decode, one word per cycle, and
 sends 64 decoded bits in order. The decoded words leave on the result stream through a 2:1 select beside the
-crossbar's output port. Decoded bits bypass every FIFO, so the survivor ring has a full flag of its own. It is set
+crossbar's output port. That port keeps a skid word behind its output register, and a decoded word waiting
+there is dropped when ``DEC_CTRL`` bit 3 or bit 4 falls, so that only a word already offered at the port still
+leaves. Decoded bits bypass every FIFO, so the survivor ring has a full flag of its own. It is set
 when the writer would enter a block that the traceback has not released, with margin for the decision words in
 flight, and it joins the stall prefix-OR at the ACS tile's stage.
 
@@ -221,7 +226,8 @@ A reset of one domain alone has these effects. No port accepts a transfer while 
        released. FIFOs, queues, credits, the stall and the survivor ring are emptied, and every configuration register
        returns to its reset value. The synchronized reset opens every clock gate, and the tile's reset register is
        on the ungated clock, so idle and stalled tiles are reset too. The ring domain keeps running: the ring node
-       answers a new write or read with status RESET, and a request already outstanding ends with ERROR.
+       answers a new write or read with status RESET. A request already outstanding ends as the interface's
+       Configuration ring section states.
    * - Ring alone
      - ``ring_out_valid`` is 0 and ring bytes are ignored. The core domain keeps streaming. The core side of the
        handshake returns to idle, so no configuration write reaches the core. A request that the core has not
@@ -327,8 +333,11 @@ Sizes and margins
      - 112.5 Mbit/s
      - 900 MHz / 8
    * - FIFO full threshold
-     - 65 of 66 words
-     - 1 word in flight when the stall acts
+     - 64 of 66 words
+     - 2 words in flight when the stall acts
+   * - Tile input queue
+     - 8 words, 8 credits
+     - credit loop of 6 cycles
    * - Tile to next tile
      - 4 cycles
      - limit 6
