@@ -77,6 +77,16 @@ RTL changes after freeze, each with its reason:
   route on interim tile views had its worst setup path from tile 1's `out_valid` pin through FIFO 1's count and
   flag logic, 803 ps after the pin against the port's 540 ps budget (runs/vcp_top_route.rst). The bench, the
   mutant check and coverage of the top pass on the change.
+- A HALT takes no word and sends none, whatever its `pop` and `send` bits say: the sequencer clears both bits of
+  a fetched HALT. Reason: a HALT with `pop` took the head word and returned a credit, one with `send` put a word on
+  `out_data`, and with an empty queue it waited like a pop (bench run `halt_pop_send`, which failed on the RTL
+  before).
+- Once `DEC_CTRL` bit 4 or bit 3 is clear, a decoded word held in the result port's skid register is dropped, so
+  only the word already offered at the port leaves. Reason: the skid sent the frame's next decoded word among the
+  crossbar's words (bench run `decode_switch_away`).
+- The tile's input queue holds 8 words and the top keeps 8 credits per tile, which covers the 6-cycle credit loop
+  (the specification, Stage FIFOs, crossbar and stall). Reason: a tile that popped on every instruction issued
+  two instructions in three cycles at the top (bench run `full_rate`, 400 of 600 cycles; 600 after the change).
 
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`, which still fails), the testbench (every run passes at
@@ -179,8 +189,10 @@ make tile-place    # tile through placement
 make tile-handoff  # tile through routing, fill, ECO, GDS and its hand-off views
 make top-place     # top through placement, on the tile's views
 make top-grid-probe  # the top grid's static drop at the floorplan from the bump sites, an estimate
-make tile-views-grt  # interim tile views from its global route, for top runs ahead of the routed tile:
-                   # make top-cts TOP_TILE_VIEWS=build/vcp_tile/views_grt
+make tile-views-route  # views of the routed tile before its ECO rounds, on which the top is placed and routed
+make top-final     # top to GDS: placed and routed on those views, its ECO rounds and stream on the hand-off views
+make tile-views-grt  # interim tile views from its global route, for scratch top runs ahead of the routed tile:
+                   # make top-cts TOP_PLAN_VIEWS=build/vcp_tile/views_grt
 make signoff       # both levels to GDS, then signoff run at each level and the own scripts
 make cases         # regenerate tests/cases from the reference model
 ```
