@@ -79,7 +79,7 @@
       "+test=r9_frames",
       "+test=frames_short_start",
       "+test=multicast+isa+halt_pop_send",
-      "+test=decode_switch_away+full_rate"
+      "+test=decode_switch_away+full_rate+queue_wrap"
     ]
   },
   "spec": "doc/specification.rst",

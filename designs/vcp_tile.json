@@ -67,7 +67,7 @@
       "+test=r9_frames",
       "+test=frames_short_start",
       "+test=multicast+isa+halt_pop_send",
-      "+test=full_rate"
+      "+test=full_rate+queue_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,7 @@ import programs
 import viterbi
 from vcp_isa import assemble, pack_word, signed16, OPCODES, PERMUTES, Instruction
 from vcp_tile import (CTRL, STATUS, LOOP_START, LOOP_END, LOOP_COUNT, MASK, STAGE, COMMIT, VREG,
-                      START_PENALTY, HAZARD_DISTANCE, LANES)
+                      START_PENALTY, HAZARD_DISTANCE, LANES, QUEUE_DEPTH)
 from vcp_top import (Top, tile_address, XBAR_SEL, DEC_CTRL, FRAME_STEPS, TOP_STATUS,
                      SAMPLE_SOURCE, RESULT_DESTINATION, NO_SOURCE, DECODER_ENABLE, DECODED_RESULTS,
                      FRAME_START, STAGE_POS)
@@ -985,6 +985,47 @@ def full_rate_part(name):
     return lambda: full_rate_parts()[name]
 
 
+# The input queue full at every read position. Only a full queue has its write position on an
+# unread word, and a loader access clocks the write side with no word arriving, so a stray
+# write into that entry shows only in this state. The testbench offers the stream before the
+# configuration, so the held tile's queue fills with eight words once its route is written.
+# Each release pops and sends one word and halts, and the next word refills the queue one
+# read position further on. The loader reads STATUS and writes CTRL at each position before
+# the head word leaves. A last release with LOOP_COUNT at 0 sends the eight words that remain,
+# so every word is checked in order.
+
+QUEUE_FULL_STATUS = QUEUE_DEPTH << 8 | 0x0003
+QUEUE_WAITING_STATUS = 0x000A
+
+
+def case_queue_wrap():
+    generator = np.random.default_rng(20)
+    words = random_words(generator, 2 * QUEUE_DEPTH)
+    case = Case("queue_wrap")
+    case.feed(words)
+    for entry, line in enumerate(["or -, zero, in, send", "halt"]):
+        case.commit(0, entry, assemble(line + "\n")[0])
+    case.write(tile_address(0, LOOP_COUNT), 1)
+    case.route(0, SAMPLE_SOURCE)
+    case.route(RESULT_DESTINATION, 0)
+
+    # One word per release, with the queue full at each read position
+    for _ in range(QUEUE_DEPTH):
+        case.read(tile_address(0, STATUS), value=QUEUE_FULL_STATUS)
+        case.release(0)
+        case.write(tile_address(0, CTRL), 1)
+
+    # Drain the rest
+    case.read(tile_address(0, STATUS), value=QUEUE_FULL_STATUS)
+    case.write(tile_address(0, LOOP_COUNT), 0)
+    case.release(0)
+    case.read(tile_address(0, STATUS), value=QUEUE_WAITING_STATUS)
+    results = case.finish(len(words))
+    if results != words:
+        raise CaseError(f"{case.name}: the words do not leave unchanged and in order")
+    return case, results
+
+
 CASES = {
     "workload": case_workload,
     "isa": case_isa,
@@ -1018,6 +1059,7 @@ CASES = {
     "decode_switch_away_samples": switch_part("decode_switch_away_samples"),
     "full_rate": full_rate_part("full_rate"),
     "full_rate_send": full_rate_part("full_rate_send"),
+    "queue_wrap": case_queue_wrap,
 }
 
 

@@ -1649,6 +1649,23 @@ module vcp_tb;
     end
   endtask
 
+  // The input queue full at every read position, where a loader access clocks its write side with
+  // the write position on the unread head word. The stream is offered before the configuration, so
+  // the held tile's queue fills once its route is written. Each release then sends one word and
+  // halts, the next word refills the queue, and the loader reads STATUS and writes CTRL before the
+  // head word leaves. The last release sends the rest, and every word is checked in order.
+  localparam int QUEUE_ROTATION = 2;
+
+  task automatic test_queue_wrap();
+    power_up();
+    load_case("queue_wrap", QUEUE_ROTATION);
+    note("stream queue_wrap, offered before the configuration");
+    stream_start(in_count);
+    configure();
+    finish_stream(100);
+    stream_stop();
+  endtask
+
   // Return the streams to their defaults before the next test of a run
   task automatic end_test();
     ring_go();
@@ -1688,6 +1705,7 @@ module vcp_tb;
     end else if (name == "halt_pop_send") test_halt_pop_send();
     else if (name == "decode_switch_away") test_decode_switch_away();
     else if (name == "full_rate") test_full_rate();
+    else if (name == "queue_wrap") test_queue_wrap();
     else fail($sformatf("unknown test %s", name));
   endtask
 
