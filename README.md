@@ -53,8 +53,8 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top tree on interim views of the tile's new tree (placement parasitics) | skew 100 ps, insertion 600 ps | top registers 470.6 to 514.6 ps at SS, tile registers (pin plus the views' clock tree path) 439.6 to 525.2 ps; tile pins 243.9 to 261.2 ps with the trunk repeaters; global route after repair: setup -2.9 ps (3 endpoints), hold -10.7 ps at FF (82 register-file data inputs) | scratch `make top-cts`, `make top-grt`, `runs/vcp_top_cts.rst` | `fb91f94` |
 | Top clock at global route on interim views of the rebuilt tile, trunk on the centre line against arms in the south channel (scratch) | skew 100 ps, insertion 600 ps | top registers p5 475.3, p95 585.9, latest 608.9 ps, tile pins 237.9 to 274.4 ps; arms in the channel: 484.3, 563.6, 582.8 ps, tile pins 252.4 to 311.5 ps; before repair setup -92.2 against -69.5 ps; not taken | scratch `make top-grt`, `runs/vcp_top_cts.rst` | `930d8b4` |
 | Top static IR drop at the floorplan, grid alone (estimate) | 2.0% top | 1.19% on VDD, 0.98% on VSS with the register files and tiles at sign-off's power and the pins at the 44 bump sites of each net (1.06% and 0.87% with the first try's denser M6 over the macros; old grid at the same sites: 5.88% and 9.12%); standard cells left out | `make top-grid-probe`, `runs/vcp_top_grid.rst` | `6771492`; first try `a516576` |
-| Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 29 and 19 | `signoff run --only mutants` | the RTL change after freeze (top at `39280d8`, tile with `queue_wrap`) |
-| Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.26% and 99.10% | `signoff run --only coverage` | the RTL change after freeze (top at `39280d8`, tile with `queue_wrap`) |
+| Mutants caught (general, control) | 26 of 30 and 14 of 20 | top 28 and 19, tile 29 and 19 | `signoff run --only mutants` | `7653ed7` (top), `3ac9f25` (tile) |
+| Coverage, lines and branches | 90% each | top 99.73% and 99.71%, tile 99.26% and 99.10% | `signoff run --only coverage` | `7653ed7` (top), `3ac9f25` (tile) |
 
 Surviving mutants that no port can show: top 7 (a write enable for register 12, which does not exist), top 19 (the
 survivor macro's write clock inverted, which shows only if one address is read and written in one cycle, which the
