@@ -634,3 +634,52 @@ registers 465.0 to 544.8 ps, against 237.9 to 274.4 ps and a p95 of 585.9 ps on 
 database above: the trunk's arms and the late leaves grow longer between the two, as the repairs' buffers (1,309 in A: 94
 for slew, 77 for setup, 1,138 for hold) fill the spine. The run was stopped after the tree stage, since with no
 trim its database should be C's (not compared).
+
+The SRAM branch's first buffer moved west by the tree builder (2026-12-24)
+--------------------------------------------------------------------------
+
+The first top build on the RTL of ``b19a5ff``, placed on views of the routed tile before its ECO rounds
+(``make top-fill``, ``c420e63``), read at global route:
+
+.. code-block:: text
+
+   Before repair:
+   ss setup WNS -221.7 ps, TNS -5424.6 ps, hold WNS -66.1 ps
+   ff setup WNS 198.1 ps, TNS 0.0 ps, hold WNS -89.7 ps
+   setup violating endpoints 99
+   hold violating endpoints 1669
+   After repair:
+   ss setup WNS -17.9 ps, TNS -113.5 ps, hold WNS 2.0 ps
+   ff setup WNS 198.1 ps, TNS 0.0 ps, hold WNS -68.2 ps
+   setup violating endpoints 14
+   hold violating endpoints 687
+
+The repair inserted 903 hold buffers and reported +5.0 ps, yet 687 endpoints still failed at FF afterwards, all of
+them SRAM data pins. The worst path, ``stage[3].u_fifo.capture_data[13]`` into ``u_memory_low/wdata_in[13]``, had
+its capture register clocked at 319.1 ps at FF and the SRAM's ``wclk`` at 474.3 ps, against 511 and 467 ps at SS
+(the tree stage's schedule keeps the SRAMs about 45 ps ahead of the registers). Three wires on the SRAM clock
+took 81.7, 82.5 and 87.4 ps with 245 to 263 ps of slew. Wire delay does not scale with the corner, so the SRAM
+clock was as late at FF as at SS while the registers' clock was 190 ps earlier.
+
+The cell locations in ``4_cts.odb`` show the cause. The branch's first buffer ``clock_srams_delay_0``, which
+``flow/top/cts.tcl`` places at the root (289.7, 93.7 um), stood at 142.2, 108.8 um, at the centre of the branch's
+eight sinks (x from 77 to 207 um), beside the tree builder's root buffer ``clkbuf_0_clock_srams_net``. The
+stage's legalizations moved no cell more than 15.3 um, so the buffer moved inside ``clock_tree_synthesis``. Its
+delay stages 1 to 4 were then added at the root as written, so the clock ran from the root to 142 um, back to the
+root through the chain, and out to 142 um again. The registers' and gates' first buffers stood 20 and 8 um from
+the root, toward their own sinks' centres near it.
+
+The stage now places each branch's first buffer back at the root after the tree is built, before the chains grow
+(``flow/top/cts.tcl``, "Bring each branch's first buffer back to the root"), and prints the ones that it moves.
+The build was stopped in its detailed route and started again from the tree stage.
+
+With the change the stage moved all three first buffers back (registers from 269.2, 93.6 um, gates from 281.8,
+93.7 um, SRAMs from 142.2, 108.9 um), and the tree stage's estimate at SS read:
+
+.. code-block:: text
+
+   cts: srams branch, 8 delay stages, 2.1 ps from its target      (4 before)
+   core_clk arrival at SS (ps)           pins      min    mean     max    skew
+   top registers                       4933    469.5   503.1   517.2    47.7
+   tile clock pins                        8    254.1   255.3   257.8     3.8   (253.3 to 273.3 before)
+   SRAM clock pins                       16    452.3   453.2   454.0     1.7

@@ -196,6 +196,20 @@ clock_tree_synthesis \
     -no_insertion_delay \
     -repair_clock_nets
 source $::env(TOP_FLOW)/cts_split.tcl
+
+# Bring each branch's first buffer back to the root
+# The tree builder moves a net's driver to the centre of the net's sinks. The SRAM branch's first buffer went
+# 150 um west to its eight sinks, and its delay chain, which starts at the root, then took the clock there, back
+# to the root and out again: three wires of about 80 ps each at every corner, so that the SRAMs' clock at FF came
+# 155 ps after the registers feeding their data pins (hold -89.7 ps at global route, 1,906 endpoints).
+foreach branch {registers gates srams} {
+    set first [lindex [dict get $branches $branch] 0]
+    lassign [$first getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 5000} {
+        puts [format "cts: %s branch's first buffer back from %.1f %.1f to the root" $branch [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    place_at $first $centre_x $centre_y
+}
 detailed_placement
 
 # Arrival at SS of a set of clock pins: min, mean, max
