@@ -80,3 +80,8 @@ vcp_top_grt_m6m7,2026-12-23,9569183,vcp_top,global_route,0.0113,0.0,0.0048,0,,,,
 vcp_top_route_m6m7,2026-12-23,9569183,vcp_top,route,-0.05013,,-0.03467,0,0,,,,"clock nets on M6-M7: droute 0 violations in 14 passes (55 min, 8 threads); ECO check before the first round, 191 slew or capacitance misses (M4-M7: 308); top registers 491.2-556.2 ps at SS (p5-p95), latest 584.1 ps"
 vcp_top_grt_trunk_centre,2026-12-23,780ef27,vcp_top,global_route,0.0011,0.0,0.0050,0,,,,,"scratch, interim views of the rebuilt tile, trunk on the centre line: before repair setup -92.2 ps, hold -47.6 ps at FF (470 endpoints); routed again: top registers p5 475.3 / p95 585.9 / latest 608.9 ps at SS, tile pins 237.9-274.4 ps"
 vcp_top_grt_trunk_channel,2026-12-23,780ef27,vcp_top,global_route,0.0003,0.0,0.0043,0,,,,,"scratch, same placement, trunk arms in the channel below the SRAM band (change not committed): before repair setup -69.5 ps, hold -35.0 ps at FF (264 endpoints); routed again: top registers 484.3 / 563.6 / 582.8 ps, tile pins 252.4-311.5 ps; not taken"
+vcp_tile_grt_queue8,2026-12-23,b19a5ff,vcp_tile,global_route,-0.00154,-0.00374,0.00459,0,,5673,65,33152,"RTL with the 8-entry input queue: before repair setup -71.77 ps, hold -13.59 ps; placement 5,378 um2 (62%) at +0.69 ps; tree +3.07 / +3.56 ps"
+vcp_tile_route_queue8,2026-12-23,b19a5ff,vcp_tile,route,0.01379,0.0,0.00291,0,0,,,,"droute 0 violations in 9 passes (1 h 52 min, 12 threads), 208,306 um; first ECO round's check on the routed extraction, 6 slew or capacitance misses"
+vcp_tile_eco1_queue8,2026-12-24,b19a5ff,vcp_tile,eco,0.00993,0.0,-0.00029,,0,,,,"first round: 1,203 nets; route attempts 1 and 2 DRT-1231, attempt 3 clean after 8 passes; 0 slew misses, both modes"
+vcp_top_grt_queue8,2026-12-24,c420e63,vcp_top,global_route,-0.0179,-0.1135,-0.0682,0,,,76,,"placed on the routed tile's views before its ECO rounds: before repair setup -221.7 ps, hold -89.7 ps at FF (1,669 endpoints); after repair 687 SRAM data pins at FF, SRAM branch's first buffer moved 150 um west by the tree builder; stopped"
+vcp_top_grt_queue8_root,2026-12-24,4ab016e,vcp_top,global_route,-0.0075,-0.0318,0.0036,0,,,76,,"branch buffers back at the root: tile pins 254.1-257.8 ps, SRAM pins 452.3-454.0 ps at the tree stage; before repair setup -251.6 ps, hold -102.4 ps at FF (1,061 endpoints); after repair 5 setup endpoints, no hold miss"

@@ -683,3 +683,22 @@ With the change the stage moved all three first buffers back (registers from 269
    top registers                       4933    469.5   503.1   517.2    47.7
    tile clock pins                        8    254.1   255.3   257.8     3.8   (253.3 to 273.3 before)
    SRAM clock pins                       16    452.3   453.2   454.0     1.7
+
+Its global route read, against the first build's figures above:
+
+.. code-block:: text
+
+   Before repair:
+   ss setup WNS -251.6 ps, TNS -9817.0 ps, hold WNS -90.5 ps
+   ff setup WNS 140.2 ps, TNS 0.0 ps, hold WNS -102.4 ps
+   setup violating endpoints 151
+   hold violating endpoints 1061
+   After repair:
+   ss setup WNS -7.5 ps, TNS -31.8 ps, hold WNS 5.1 ps
+   ff setup WNS 140.2 ps, TNS 0.0 ps, hold WNS 3.6 ps
+   setup violating endpoints 5
+   hold violating endpoints 0
+
+Hold after the repair now holds at FF. The worse figures before the repair were not read path by path; the
+repair's log names ``u_stream_out.u_port_gate.u_icg/ENA`` as the worst setup endpoint of the first build
+(-201.3 ps), the result port's clock-gate enable, which the crossbar's source selection reaches.

@@ -71,8 +71,8 @@ decoder's clear.
 
 RTL freeze is declared at commit `f5592fc`. Later RTL changes need a reason from a report, a review or a failing
 test. At freeze the tile is 130.68 x 65.34 um (core 129.60 x 63.72 um), with 32,200 cells and 4,771 um2 of cell
-area at floorplan, after the scan swap. The top is 554.31 x 183.87 um (the core is the whole die), with 22,885 cells and 3,579 um2 of cell area at
-floorplan beside 72,616 um2 of tiles and SRAM macros.
+area at floorplan, after the scan swap. The top is 554.31 x 183.87 um (the core is the whole die), with 22,885
+cells and 3,579 um2 of cell area at floorplan beside 72,616 um2 of tiles and SRAM macros.
 
 RTL changes after freeze, each with its reason:
 
@@ -92,90 +92,43 @@ RTL changes after freeze, each with its reason:
   (the specification, Stage FIFOs, crossbar and stall). Reason: a tile that popped on every instruction issued
   two instructions in three cycles at the top (bench run `full_rate`, 400 of 600 cycles; 600 after the change).
 
+The design is not signed off. Both levels are being laid out again on the RTL of `b19a5ff`, whose tile has 33,152
+cells at synthesis and 5,673 um2 of cells (65% of the core) at global route. Rows of the table whose commit comes
+before `b19a5ff` were measured on the RTL before that change. The top's sign-off figures in the table and the rows
+of `signoff/pending` come from its build at `7ff2449`, and are to be read again on the new build. The tile was
+signed off on the earlier RTL (`signoff run signoff/vcp_tile.toml --record` at `eef4842`, SIGNOFF PASS, 27 checks,
+`runs/vcp_tile_signoff.rst`).
+
+On the new RTL the tile routed clean in 9 passes and its first ECO round's extraction read setup +13.8 ps and hold
++2.9 ps (`runs/vcp_tile_route.rst`); its ECO rounds, hand-off views and sign-off run had not ended when this was
+written. The top is placed and routed on views of the routed tile from before its ECO rounds
+(`make tile-views-route`), so that its placement and routes run while the tile's rounds do. Its own ECO rounds,
+stream and sign-off read the hand-off views, and its first round stops unless the two LEFs are equal. The top's
+tree stage now puts each branch's first buffer back at the root after the tree builder has moved it toward the
+branch's sinks, which had made the SRAMs' clock as late at FF as at SS (`runs/vcp_top_cts.rst`).
+
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
-the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`, which still fails), the testbench (every run passes at
-both levels, and the mutant check passes), constraints for both modes at both levels, the flow to GDS at both levels
-(`make tile-handoff`, `make top-final`), a complete sign-off run at each level, and the project's own scripts on the
-final data of the bump-site build: flat timing, skew and insertion, SLVT share (passes), idle over load power
-(passes, 13.32%), and scan shift through every chain of both levels (passes).
+the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`), the testbench (every run
+passes at both levels, and the mutant check passes), constraints for both modes at both levels, and the flow to
+GDS at both levels (`make tile-handoff`, `make top-final`).
 
-The tile is signed off: `signoff run signoff/vcp_tile.toml --record` at `eef4842` ends SIGNOFF PASS, all 27 checks,
-every mode and corner (`runs/vcp_tile_signoff.rst`). Its tree gives the wide pipeline gates a trunk buffer of their
-own, lets the register-file element gates drive their registers directly and trims delay buffers toward one target
-(`flow/tile/cts_balance.tcl`, `runs/vcp_tile_cts.rst`). It routed clean in 27 passes (1 h 38 min on 12 threads), and
-two ECO rounds and three threshold swaps on the routed database (`flow/common/eco_vt.tcl`: R to L of the same
-footprint, no wire changed) end at setup +6.90 ps and hold +3.51 ps in both modes with no slew miss
-(`runs/vcp_tile_route.rst`). The hand-off views (LEF, Liberty at SS, TT and FF, each corner in a session of its own,
-netlist, SPEF and SDC) come from that database.
+Open, besides the new build's sign-off:
 
-Open: the top's sign-off run on its build on those views (`make top-final` at `7ff2449`) ends SIGNOFF FAIL with 24
-checks passing (`runs/vcp_top_signoff.rst`). Setup passes at every corner (+6.3 ps after 20 threshold swaps), the
-static drop passes on the new grid halo (checked at the floorplan by `flow/top/rail_vias.tcl`), and the level check
-passes with the tile's run. Still open, each with its row in `signoff/pending`: hold -41.8 ps at FF from `in_valid`
-into `u_stream_in` (26 endpoints) and -34.4 ps at SS into a FIFO's scan input, 51 load pins over the slew limit at SS
-(worst 468 ps, on a buffer of the third round's load splits), port skew of 96 ps on `in_ready` and 11 clock pins over
-60 ps at TT. The ECO rounds read hold +2.2, -7.4 and -34.4 ps in turn: each round's route moves wires that the round
-did not change, clock wires too, and the hold misses and clock figures after the third round come from those moves
-as far as the one path read so far shows (launch and capture clocks 142 ps apart after routing against 43 ps at the
-tree stage, with 23 to 29 fF wires on the last stages). The top's LVS well item counts the tiles' own n-wells
-without their taps; it stands as a 'tool:' row, with the tile's own wells item in its place. Flat timing, skew and
-insertion across the hierarchy, idle over load power, SLVT share and the top's scan shift have not run on this
-build; their figures in the table are the bump-site build's, where skew was 184.7 ps and insertion 739.9 ps at SS
-against 100 and 600 ps, before the tile's new tree.
-
-Two causes of the top's moving clocks were found on a scratch top built on interim views of the rebuilt tile's
-global route (`runs/vcp_top_route.rst`, `runs/vcp_top_cts.rst`). First, the global-route stage legalized its
-repairs with every cell free, so that 14 clock buffers moved and their nets were routed again: hold at FF read
--42.6 ps after repair where a fresh route of the same database read -6.3 ps, and the detailed route followed the
-moved guides. The stage now legalizes around locked cells (`flow/top/global_route.tcl`); on the same tree hold
-after repair is +5.0 ps at FF and setup -0.1 ps (-42.6 and -33.5 ps before), and routed and extracted -4.1 ps and
--50.6 ps (-29.3 and -58.0 ps before). Second, the tree stage balances on the placement estimate, which gave the
-top registers 50 ps of spread at SS where the routed tree had 100 ps (499 to 599 ps) and a global route of the
-tree already 102 ps: the setup miss of -50.6 ps is that spread. A second trim pass measured on global routes of
-the tree is written (`TOP_CTS_GRT_TRIM`, `flow/top/cts.tcl`) and off: its first two runs, which also took trims
-out of late groups, stopped on EST-0104, and the add-only pass cut the spread on the tree's global route from 121
-to 74 ps only by raising the mean 38 ps, toward the 600 ps insertion limit, and routed it cut the spread by 10 ps only (514.7 to 604.2 ps) with hold
-worse, so it stays off (`runs/vcp_top_cts.rst`). The build folder of the earlier runs is gone; the tile was rebuilt from the committed files on 2026-12-22 and
-reproduced its recorded figures through global route.
-
-Third, the clock gates' trunk runs along the spine, whose horizontal tracks carry the buses between the tiles and
-the SRAMs: on M4 to M7 its nets routed up to 2.7 times their span (a 59 um arm 160 um long, climbing to M7 to get
-through), and a gate 40 um from the root took its clock out to its quadrant's branch point 140 um away and back,
-so that stage 2's gated registers came at 654 ps routed against 495 ps at the tree stage and 561 ps on a global
-route (`runs/vcp_top_cts.rst`, "The clock gates' trunk in the spine, routed"). The clock nets now route on M6 and
-M7 from the tree stage on, with the tree stage's estimate on M6 (`TOP_CLOCK_LAYERS`, `9569183`). On the same
-placement the routed top registers came at 491 to 556 ps (p5 to p95, latest 584 ps) against 511 to 638 ps
-(latest 654 ps), setup before the ECO rounds at -50.1 ps against -93.9 ps, hold at -34.7 ps against -16.0 ps, and
-the detailed route ended clean in 55 minutes against 79. The H-tree's out-and-back trunk itself is unchanged.
-The build on M6 and M7 (`make top-final` at `9569183`) was lost with its machine in its first ECO round: its
-rounds, GDS, sign-off run and the project's scripts have not run, so the top's sign-off figures in the table are
-still those of the build at `7ff2449`. The tile was built again from the committed files on the new machine
-(`make tile-handoff`, 2026-12-23): through both ECO rounds, the threshold swaps (setup +6.90 ps, hold +3.51
-ps) and the GDS every stage gave the recorded figures (`runs/vcp_tile_route.rst`, "Rebuild on a new machine");
-its views were being written and its sign-off run had not run when this was written, and the top is to follow on its views.
-
-Fourth, the port budgets. Both levels' SDCs count them from the registers' mean clock arrival, which is measured
-when the SDC is read, and every ECO session, the top's global route and its shift-hold stage read the SDC before
-any parasitics, so that the reference register was picked on the unloaded tree. On probes of scratch databases
-the budgets moved by 7 to 9 ps at the tile and 12 to 18 ps at the top, in the direction of the sign-off run's
-hold miss at `in_valid` that the third ECO round's own check did not show. These sessions now read the SDC after
-the parasitics (`930d8b4`, `runs/vcp_top_route.rst`, "Port budgets measured before the parasitics"); the tile's
-rebuild runs its ECO rounds with that order (its first round's figures did not change), and its sign-off run is
-to be repeated on it.
-
-A try at the west tile pins' lateness (the trunk's arms moved into the channel below the SRAM band, scratch
-builds on interim tile views) narrowed the top registers at global route (p5 to p95 79 against 111 ps) but spread
-the tile pins wider (59 against 37 ps): the channel's M6 and M7 tracks carry the buses too, and the west arm's
-net dived over a south tile to get through. It is not taken (`runs/vcp_top_cts.rst`, "The tile trunk's arms in
-the channel below the SRAM band").
-
-Every ECO route attempt revisits the whole die (thousands of markers after its first pass for about 1,500 changed
-nets), so a round costs about an hour at either level. An attempt that stops on a pin without access hands the
-nets around it to the next, and the last can route the whole block again from its guides
-(`flow/common/eco_route.tcl`). The cause of that stop (DRT-1231 on nets that the round did not touch) is not known.
-The bench takes 42 to 53 s on a loaded machine (in CI on 2026-12-23, with 6 jobs beside the tile's flow: 59 s
-at the tile and 47 s at the top; 75 and 69 s in an earlier run), over the 40 s that the sign-off command advises. The design is not
-signed off.
+- The top's misses on the build at `7ff2449`, each with its row in `signoff/pending`: hold at FF from `in_valid`
+  and at SS into a FIFO's scan input, 51 load pins over the slew limit, port skew of 96 ps on `in_ready`, 11 clock
+  pins over 60 ps at TT, and flat timing, skew and insertion across the hierarchy (bump-site build).
+- The top's LVS well item counts the tiles' own n-wells without their taps. It stands as a 'tool:' row, with the
+  tile's own wells item in its place.
+- Each ECO round's route moves wires that the round did not change, clock wires too (`runs/vcp_top_route.rst`).
+  Every ECO route attempt revisits the whole die, and attempts stop on DRT-1231 (a pin without access on a net that
+  the round did not touch), whose cause is not known. An attempt that stops hands the nets around that pin to the
+  next, and the last can route the whole block again from its guides (`flow/common/eco_route.tcl`).
+- The west tile clock pins arrived late on the builds before the change above; moving the trunk's arms into the
+  channel below the SRAM band was tried and not taken (`runs/vcp_top_cts.rst`).
+- Sign-off counts the SRAM macros' power at 6.47 and 6.97 mW where the specification gives 1.5 and 2 mW
+  (`power.macro_mw`).
+- The bench item took 69 s at the tile and 53 s at the top in CI on a loaded machine (at `a9100b6`), over the 40 s
+  that the sign-off command advises. Its runs simulate for 24 to 37 s a level on a quieter machine.
 
 ## Tools
 
