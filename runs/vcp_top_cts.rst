@@ -702,3 +702,6 @@ Its global route read, against the first build's figures above:
 Hold after the repair now holds at FF. The worse figures before the repair were not read path by path; the
 repair's log names ``u_stream_out.u_port_gate.u_icg/ENA`` as the worst setup endpoint of the first build
 (-201.3 ps), the result port's clock-gate enable, which the crossbar's source selection reaches.
+
+Its detailed route (8 threads) stood at 27129 10456 9843 2504 1230 748 566 481 406 374 226 markers after 11 passes
+when this was written; the fill, the ECO rounds on the tile's hand-off views and the rest had not run.
