@@ -220,16 +220,15 @@ tile-fill: tile-route
 	$(TILE_ENV) $(call openroad_tcl,flow/tile/fill.tcl,$(TILE_BUILD)/6_fill.log); \
 	$(STAMP) commit $(TILE_BUILD)/6_fill.stamp
 
-# Last repairs on the routed database, in two rounds
+# Last repairs on the routed database, in two rounds and the threshold swaps
 # Parasitics are extracted in sessions of their own, before and after each round.
-# Each round repairs timing, hold, slew and capacitance, with a slew margin for
-# nets whose placement estimate reads better than their extraction, and passes
-# the database on unchanged when nothing fails and it has no edits to make. Its
-# repairs read the tester inputs' earliest arrival from the shift mode
-# (flow/tile/eco_hold.sdc), so that their hold is repaired for both modes, and
-# its result is checked in both modes. The first round makes the tile's clock
-# tree edits (TILE_ECO1_EDITS) on the routed tile's extraction; the second reads
-# the first one's extraction and makes its own (TILE_ECO2_EDITS) if any.
+# The first round repairs timing, hold, slew and capacitance, with a slew margin
+# for nets whose placement estimate reads better than their extraction, makes the
+# tile's clock tree edits (TILE_ECO1_EDITS) on the routed tile's extraction, and
+# routes the changed nets. The second repairs hold by threshold swaps on the
+# first one's extraction (below). The repairs read the tester inputs' earliest
+# arrival from the shift mode (flow/tile/eco_hold.sdc), so that their hold is
+# repaired for both modes, and each result is checked in both modes.
 # On the first tree, the first round repaired in the functional mode alone and
 # without the margin, and left shift-mode hold (-9.9 ps at FF on 19 intake
 # registers) and 5 slew misses to sign-off (runs/vcp_tile_signoff.rst).
@@ -242,11 +241,8 @@ TILE_ECO_ROUTE_ATTEMPTS := 4
 # The last attempt routes the whole tile again from its guides once an attempt has stopped on a pin
 # without access, in as many passes as the tile's own detailed route
 TILE_ECO_ROUTE_FULL_END_ITER := 64
-# The second round's threads (7 when it ran beside the top's detailed route)
-TILE_ECO2_THREADS := 12
-# Each round's clock tree edits, chosen on the routed tile's figures (none when empty)
+# The first round's clock tree edits, chosen on the routed tile's figures (none when empty)
 TILE_ECO1_EDITS := flow/tile/eco_clock.tcl
-TILE_ECO2_EDITS :=
 TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_ROUTE_END_ITER=$(TILE_ECO_ROUTE_END_ITER) ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS) \
   ECO_ROUTE_FULL_LAST=1 ECO_ROUTE_FULL_END_ITER=$(TILE_ECO_ROUTE_FULL_END_ITER) ECO_LIBS=flow/common/corners.tcl ECO_SDC=$(TILE_SDC) \
   ECO_SIGNAL_LAYERS=M2-$(TILE_TOP_LAYER) ECO_CLOCK_LAYERS=M4-$(TILE_TOP_LAYER) \
@@ -254,8 +250,16 @@ TILE_ECO_ENV = $(TILE_ENV) ECO_DIR=$(TILE_BUILD) ECO_ROUTE_END_ITER=$(TILE_ECO_R
   ECO_THREADS=$(TILE_ROUTE_THREADS) ECO_FILL_CELLS="$(TILE_FILL_CELLS)" ECO_FREE_PORTS="" \
   ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN)
 TILE_ECO1_ENV = $(TILE_ECO_ENV) ECO_INPUT=6_fill ECO_OUTPUT=7_eco1 ECO_REPORT=eco1 ECO_EDIT_TCL=$(TILE_ECO1_EDITS)
+# The second round repairs hold by threshold swaps (flow/common/eco_vt_hold.tcl): no cell moves and no
+# wire changes. Endpoints under TILE_HOLD_MARGIN ps of hold slack get the cells of their paths, the
+# launching register first, at the next higher threshold, where the worst setup slack stays at least
+# TILE_ECO2_SETUP_GUARD ps or where it was. On the RTL with the 8-entry input queue the first round
+# left one endpoint at -0.29 ps; a routed second round (56 hold buffers, 338 nets) then stopped twice on
+# DRT-1231 at queue register pins that it had not touched, far from its new cells, and came clean only
+# from the whole tile's guides, after 21 passes (runs/vcp_tile_route.rst).
+TILE_ECO2_SETUP_GUARD := 5.0
 TILE_ECO2_ENV = $(TILE_ECO_ENV) ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2 ECO_REPORT=eco2 \
-  ECO_EDIT_TCL=$(TILE_ECO2_EDITS) ECO_THREADS=$(TILE_ECO2_THREADS)
+  ECO_VT_HOLD_MARGIN=$(TILE_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(TILE_ECO2_SETUP_GUARD) ECO_VT_ORDER="L R" NUM_THREADS=4
 TILE_ECO_REPAIR_SDC := flow/tile/eco_hold.sdc
 TILE_ECO_SCRIPTS := flow/common/platform.mk flow/common/corners.tcl flow/common/checks.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_round.sh \
   flow/common/eco_extract.tcl flow/common/eco_report.tcl flow/common/eco_check.tcl
@@ -266,11 +270,11 @@ TILE_ECO_STAMP = $(TILE_BUILD)/7_eco.stamp \
   $(TILE_BUILD)/6_fill.odb $(TILE_BUILD)/6_fill.def $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_ECO_REPAIR_SDC) \
   $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl $(TILE_ECO1_EDITS)
 TILE_ECO2_STAMP = $(TILE_BUILD)/7_eco2.stamp \
-  --setting "$(TILE_GRT_ADJUSTMENT) $(TILE_HOLD_MARGIN) $(TILE_ECO2_THREADS) $(TILE_FILL_CELLS) $(TILE_ECO_SLEW_MARGIN) $(TILE_ECO2_EDITS)" \
-  --setting "$(TILE_ECO_ROUTE_END_ITER) $(TILE_ECO_ROUTE_ATTEMPTS) $(TILE_ECO_ROUTE_FULL_END_ITER)" \
+  --setting "$(TILE_HOLD_MARGIN) $(TILE_ECO2_SETUP_GUARD) L R" \
   --output $(TILE_BUILD)/7_eco2.odb --output $(TILE_BUILD)/7_eco2.def --output $(TILE_BUILD)/7_eco2.spef \
-  $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.def $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
-  $(TILE_GATE_LIBS) $(TILE_ECO_SCRIPTS) flow/common/clock_edits.tcl $(TILE_ECO2_EDITS) $(TILE_ECO_REPAIR_SDC)
+  $(TILE_BUILD)/7_eco1.odb $(TILE_BUILD)/7_eco1.spef $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_ECO_REPAIR_SDC) \
+  $(TILE_GATE_LIBS) flow/common/platform.mk flow/common/corners.tcl flow/common/eco_vt_hold.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
 
 tile-eco1: tile-fill
 	@if $(STAMP) check $(TILE_ECO_STAMP); then exit 0; fi; set -e; \
@@ -289,8 +293,9 @@ tile-eco1: tile-fill
 
 tile-eco2: tile-eco1
 	@if $(STAMP) check $(TILE_ECO2_STAMP); then exit 0; fi; set -e; \
-	echo "eco: second round, clock tree edits ($(or $(TILE_ECO2_EDITS),none)) and repairs on the first round's extraction"; \
-	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TILE_BUILD)/7_4_eco2 || exit 1; \
+	echo "eco: second round, hold swaps on the first round's extraction"; \
+	$(TILE_ECO2_ENV) ECO_SDC=$(TILE_ECO_REPAIR_SDC) $(call openroad_tcl,flow/common/eco_vt_hold.tcl,$(TILE_BUILD)/7_4_eco2.log); \
+	grep '^eco_vt_hold:' $(TILE_BUILD)/7_4_eco2.log; \
 	echo "eco: parasitics and timing of the second round, functional and shift modes"; \
 	$(TILE_ECO2_ENV) ECO_EXTRACT_DB=7_eco2 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TILE_BUILD)/7_5_extract.log); \
 	$(TILE_ECO2_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TILE_BUILD)/7_6_check.log); \
