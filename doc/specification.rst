@@ -247,17 +247,18 @@ The tile is a 2:1 rectangle at 58% utilization, with every signal pin on its lon
 by interface in data-flow order. It routes on M1 to M5. Its grid has M1 and M2 rails and vertical M5 straps, which
 are its supply pins.
 
-The outline is set from the first synthesis, counted with scan flops. The first estimate was 3,900 um2 of cells
-after the scan swap, or about 116 by 58 um. The first synthesis at 8 lanes gave 4,402 um2 of cells with about
-4,900 flops, and the swap to SDFH adds 360 um2, so 4,762 um2 at 58% gives a 2:1 die of 130.68 by 65.34 um.
+The outline is set from synthesis, counted with scan flops, at 58% utilization and 2:1. The first estimate was
+3,900 um2 of cells after the scan swap, or about 116 by 58 um. Synthesis of the tile with its 8-entry input queue
+gives 4,608 um2 of cells with 5,457 flops, and the swap to SDFH adds 398 um2, so the die is 133.92 by 66.96 um
+(core 132.79 by 65.34 um, 57.7% with scan).
 
 Top
 ~~~
 
-The top is a rectangle of about 554 by 184 um. Tiles stand in four columns of two. Column ``c`` holds tile ``2c`` in
+The top is a rectangle of 567.27 by 187.11 um. Tiles stand in four columns of two. Column ``c`` holds tile ``2c`` in
 the lower row in R0 and tile ``2c+1`` in the upper row mirrored (MX), so every tile's pins face the central spine and
-the pipeline runs west to east. The width is 4 x 130.7 um of tiles, 3 x 8 um of channels and a few microns of
-margin. The height is 2 x 65.3 um of tiles, a spine of 51.6 um (191 rows) and margin.
+the pipeline runs west to east. The width is 4 x 133.9 um of tiles, 3 x 8 um of channels and a few microns of
+margin. The height is 2 x 67.0 um of tiles, a spine of 51.6 um (191 rows) and margin.
 
 In the spine segment of column ``c`` stand the four FIFO macros of tiles ``2c`` and ``2c+1``, upright (28 um tall)
 in R0 or MY so that their west-edge pins face their FIFO logic, with the capture, head and destination registers of
@@ -345,10 +346,10 @@ Sizes and margins
      - about 790 ps
      - 1111 - 250 - 30 - 40 ps
    * - Tile outline
-     - 130.68 x 65.34 um
-     - 4,762 um2 at 58%, 2:1
+     - 133.92 x 66.96 um
+     - 5,006 um2 at 58%, 2:1
    * - Top outline
-     - about 554 x 184 um
+     - 567.27 x 187.11 um
      - 4 columns, 2 rows, 51.6 um spine
    * - IR drop
      - 1.0% tile, 2.0% top

@@ -85,3 +85,6 @@ vcp_tile_route_queue8,2026-12-23,b19a5ff,vcp_tile,route,0.01379,0.0,0.00291,0,0,
 vcp_tile_eco1_queue8,2026-12-24,b19a5ff,vcp_tile,eco,0.00993,0.0,-0.00029,,0,,,,"first round: 1,203 nets; route attempts 1 and 2 DRT-1231, attempt 3 clean after 8 passes; 0 slew misses, both modes"
 vcp_top_grt_queue8,2026-12-24,c420e63,vcp_top,global_route,-0.0179,-0.1135,-0.0682,0,,,76,,"placed on the routed tile's views before its ECO rounds: before repair setup -221.7 ps, hold -89.7 ps at FF (1,669 endpoints); after repair 687 SRAM data pins at FF, SRAM branch's first buffer moved 150 um west by the tree builder; stopped"
 vcp_top_grt_queue8_root,2026-12-24,4ab016e,vcp_top,global_route,-0.0075,-0.0318,0.0036,0,,,76,,"branch buffers back at the root: tile pins 254.1-257.8 ps, SRAM pins 452.3-454.0 ps at the tree stage; before repair setup -251.6 ps, hold -102.4 ps at FF (1,061 endpoints); after repair 5 setup endpoints, no hold miss"
+vcp_tile_eco2_queue8,2026-12-24,8ad8394,vcp_tile,eco,0.00993,0.0,0.00501,,0,,,,"second round by threshold swaps: 65 scan flops LVT to RVT, no cell moved, no wire changed; both modes, 0 slew misses (a routed second round of 56 hold buffers came clean from the whole tile's guides after 14 passes: +9.12 / +3.26 ps, not handed off)"
+vcp_tile_signoff_queue8,2026-12-24,8ad8394,vcp_tile,signoff,0.009928,,0.005012,,0,5658.2,,33152,"SIGNOFF FAIL on clocks: 10 clock pins at up to 77.1 ps at TT on leaf clknet_leaf_9_execute1_clk; 26 checks pass"
+vcp_top_route_queue8,2026-12-24,8ad8394,vcp_top,route,,,,,168,,,,"detailed route from vcp_top_grt_queue8_root, 8 threads: 168 markers after passes 14 and 15, stopped; 145 of 148 parsed markers at x 255-270, y 76-95 um (crossbar select logic at the spine's M5 strap)"

@@ -175,3 +175,33 @@ stage itself (a pin without access, then one marker), and the second round's two
 ``make scan-shift-tile``: both chains shift (2,472 cycles true, 2,471 inverted, as recorded), SCAN SHIFT PASS.
 ``scripts/vt_share.py`` on the sign-off netlist: 6.92% SLVT of 37,417 cells, PASS. The recorded figures in
 ``runs/signoff.csv`` did not change.
+
+Tile with the 8-entry input queue, first hand-off (2026-12-24)
+--------------------------------------------------------------
+
+The tile of the RTL of ``b19a5ff`` (``runs/vcp_tile_route.rst``, "Second round again, and by threshold swaps"),
+``make tile-handoff`` at ``8ad8394``, then ``signoff run signoff/vcp_tile.toml --record -j 6 --out
+build/signoff/vcp_tile``:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 379 s
+           fail slew/func/TT: 77.137 ps (at most 60), execute1_operation[0]$_DFF_P_/CLK; 10 of 5457 pins over
+           fail slew/shift/TT: 77.137 ps (at most 60), execute1_operation[0]$_DFF_P_/CLK; 10 of 5457 pins over
+   figures: synth_cells=33152 die_area_um2=8967.3 core_area_um2=8676.2 cell_area_um2=5658.2 wire_length_um=2.084e+05
+            power_mw=1.2037 period_ns=1.111 setup_slack_ns=0.009928 hold_slack_ns=0.005012 timed_endpoints=22416
+   SIGNOFF FAIL vcp_tile (not signed off): 26 passed; failed: clocks; not applicable: frozen, macros, antenna,
+            rebuilt, levels, faults, record
+
+Every other check passed, slack (30 items), electrical, lvs, drc, routing, bench and rtl among them.
+``runs/signoff.csv`` holds this run's figures.
+
+The 10 pins are the execute1 tag, operation and write registers and ``g_lane[1].u_lane.mask_bit``, at 22 to 25 um
+on leaf net ``clknet_leaf_9_execute1_clk``, whose BUFx12f at 44.8 um drives 30 loads from 22 to 70 um. The first
+round's two splits (``flow/tile/eco_clock.tcl``) were chosen on the tile before the queue change and name other
+leaves on this netlist. A probe at TT on the hand-off's extraction swapped the leaf's driver to its SLVT variant:
+75.6 ps, so the wire sets the slew. ``flow/tile/eco_clock.tcl`` now splits this leaf too, and ``make tile-handoff``
+runs again from the first round.
+
+``make scan-shift-tile``: chain 0 out after 2,729 cycles inverted, chain 1 after 2,728 cycles true, as recorded,
+SCAN SHIFT PASS. ``scripts/vt_share.py`` on the sign-off netlist: 6.30% SLVT of 38,886 cells, PASS.

@@ -16,5 +16,14 @@ clock_edit_split clknet_leaf_0_execute1_clk eco_clock_execute1
 # see 61 to 65 ps.
 clock_edit_split clknet_leaf_12_execute2_clk eco_clock_execute2
 
+# Clock slew, on the RTL with the 8-entry input queue. Sign-off of that build's
+# hand-off (2026-12-24, the two splits above in place) read 10 register clock
+# pins over 60 ps at TT, up to 77.1 ps at execute1_operation[0]/CLK, all on
+# execute1's leaf 9: one BUFx12f at 44.8 um drives 30 loads from 22 to 70 um,
+# and the 10 execute1_tag, operation, write and mask_bit registers at 22 to
+# 25 um see the slew. An SLVT driver of the same footprint read 75.6 ps (a
+# probe): the wire sets it, so the far group gets a driver of its own.
+clock_edit_split clknet_leaf_9_execute1_clk eco_clock_execute1_west
+
 # The changed nets on their placement estimate, the rest on the extraction
 clock_edit_refresh $out/$input.spef

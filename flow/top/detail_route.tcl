@@ -7,7 +7,7 @@ set_thread_count $::env(TOP_ROUTE_THREADS)
 # Route M2 to M7, pins on M1 reached from M2 (the layers come from
 # set_routing_layers; the router's own layer options are deprecated)
 set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
-# The markers are also written after each pass (5_2_route_drc.rpt-N), so that a route that stops
+# The markers are also written after each pass (5_2_route_drc.rpt-N.rpt, after pass N + 1), so that a route that stops
 # converging shows where its markers stand before it ends.
 detailed_route \
     -output_drc $build/reports/5_2_route_drc.rpt \

@@ -20,33 +20,33 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 |---|---|---|---|---|
 | Trellis step | at most 8 cycles | 8 cycles | bench `test=workload` | `f5592fc` |
 | Decoded throughput | at least 112 Mbit/s | 112.51 Mbit/s | bench `test=workload` | `f5592fc` |
-| Tile cells at synthesis | planned 28,000 (ceiling 56,000) | 32,200 | `make tile-synth` | `6439df7` |
+| Tile cells at synthesis | planned 28,000 (ceiling 56,000) | 33,152 with the 8-entry input queue (32,200 before) | `make tile-synth` | `b19a5ff`; `6439df7` |
 | Top cells at synthesis | planned 17,000 (ceiling 34,000) | 22,885 (5,031 flops, 48 clock gates) | `make top-synth` | `f5592fc` |
-| Tile setup at SS, placed | WNS no worse than -56 ps | -0.3 ps | `make tile-place` | `bd1b5ce` |
-| Tile setup and hold after the clock tree | no negative slack | setup +3.7 ps, hold +2.7 ps (placement parasitics) | `runs/vcp_tile_cts.rst` | `bd1b5ce` |
-| Tile setup and hold at global route | no negative slack | setup -2.3 ps, hold -33.9 ps | `runs/vcp_tile_route.rst` | `bd1b5ce` |
+| Tile setup at SS, placed | WNS no worse than -56 ps | +0.69 ps (5,378 um2, 62% of the core); -0.3 ps before the queue change | `make tile-place`, `runs/vcp_tile_route.rst` | `b19a5ff`; `bd1b5ce` |
+| Tile setup and hold after the clock tree | no negative slack | setup +3.07 ps, hold +3.56 ps (placement parasitics); +3.7 / +2.7 ps before the queue change | `runs/vcp_tile_route.rst`, `runs/vcp_tile_cts.rst` | `b19a5ff`; `bd1b5ce` |
+| Tile setup and hold at global route | no negative slack | after repair setup -1.54 ps, hold +4.59 ps (before repair -71.77 / -13.59 ps) | `runs/vcp_tile_route.rst` | `b19a5ff` |
 | Top global route overflow, placed | none | 0 (probe with ideal clocks, 50 iterations); setup -96.9 ps before repair | `runs/vcp_top_route.rst` | `fc1b6e3` |
 | Top setup and hold at global route, on the routed tile's views | no negative slack | before repair setup -91.2 ps, hold -51.1 ps at SS and -55.8 ps at FF (23 setup and 713 hold endpoints); after repair setup -9.1 ps, hold +2.5 ps at SS and -5.2 ps at FF (3 endpoints each), with M2 0.3 and M3 0.2 held back | `make top-grt`, `runs/vcp_top_route.rst` | `b69e632` |
 | Top setup and hold at global route, bump-site build | no negative slack | before repair setup -124.3 ps, hold -54.0 ps at SS and -49.6 ps at FF (20 setup and 668 hold endpoints); after repair setup +14.7 ps, hold +5.1 ps at SS and -19.4 ps at FF (5 endpoints), 2,246 hold buffers | `make top-final`, `runs/vcp_top_route.rst` | `5e7c5f2` |
 | Top setup and hold at global route, clock nets on M6 and M7 | no negative slack | before repair setup -101.0 ps, hold -51.8 ps at SS and -59.4 ps at FF (18 setup and 299 hold endpoints); after repair setup +11.3 ps, hold +8.2 ps at SS and +4.8 ps at FF, no violating endpoint; the same placement with clock nets on M4 to M7 and the locked legalization: -131.8 / -85.1 / -98.4 ps before (878 hold endpoints), -0.2 / +5.3 / +4.4 ps after | `make top-final`, `runs/vcp_top_route.rst`, `runs/vcp_top_cts.rst` | `9569183`; `1e9c9ed` |
 | Top setup and hold, routed, extracted, before the ECO rounds, clock nets on M6 and M7 | no negative slack | setup -50.1 ps, hold -34.7 ps (inside the decoder's survivor memory), 191 slew or capacitance misses; clock nets on M4 to M7 on the same placement: setup -93.9 ps, hold -16.0 ps, 308 | first ECO round's check, `runs/vcp_top_route.rst` | `9569183`; `1e9c9ed` |
 | Top register clocks, routed and extracted, at SS | insertion 600 ps, skew 100 ps | clock nets on M6 and M7: 420.4 to 584.1 ps (p5 491.2, p95 556.2), tile clock pins 243.4 to 293.4 ps; on M4 to M7: 428.7 to 654.5 ps (p5 510.6, p95 637.5), tile pins 283.3 to 315.4 ps; tree stage estimate 469.8 to 512.8 ps | sta on the fill stage's extraction, `runs/vcp_top_cts.rst` | `9569183`; `1e9c9ed` |
-| Top detailed route | no marker | clock nets on M6 and M7: 0 markers after 14 passes (55 min on 8 threads); on M4 to M7 with the locked legalization: 0 after 16 passes (1 h 19 min); bump-site build: 0 markers after 17 passes (62 min on 8 threads; 503 left after 14 passes with the M6 straps over the register files 1.44 um apart); build before: 0 after 15 passes (67 min) | `make top-final`, `make top-route`, `runs/vcp_top_route.rst` | `9569183`; `1e9c9ed`; `5e7c5f2`; `b69e632` |
+| Top detailed route | no marker | RTL with the 8-entry queue (`b19a5ff`, branch buffers at the root): 168 markers after passes 14 and 15, stopped; 145 of 148 parsed markers in a 15 by 19 um box where the crossbar's select logic meets the spine's M5 strap (`8ad8394`, `runs/vcp_top_route.rst`). Earlier RTL, clock nets on M6 and M7: 0 markers after 14 passes (55 min on 8 threads); on M4 to M7 with the locked legalization: 0 after 16 passes (1 h 19 min); bump-site build: 0 markers after 17 passes (62 min on 8 threads; 503 left after 14 passes with the M6 straps over the register files 1.44 um apart); build before: 0 after 15 passes (67 min) | `make top-final`, `make top-route`, `runs/vcp_top_route.rst` | `9569183`; `1e9c9ed`; `5e7c5f2`; `b69e632` |
 | Top setup and hold, routed, extracted, after the first ECO round | no negative slack | before setup -57.5 ps, hold -15.1 ps, 212 slew misses; after setup -20.1 ps, hold -0.7 ps, 173 slew misses | `make top-final` (first round), `runs/vcp_top_route.rst` | `0361f10` |
 | Top setup and hold, routed, extracted, after the second ECO round | no negative slack | setup -16.5 ps (TNS -32.2 ps), hold -35.9 ps at FF (11 endpoints), 145 slew misses; clock pins over 60 ps at SS 310 to 45 (first run, with a 20% slew margin and the SRAM clock buffers swapped: setup -40.3 ps, hold -56.8 ps, 215 slew misses) | second round of `make top-final` by its command lines, `runs/vcp_top_route.rst` | `850c7a9` |
 | Top setup and hold, routed, extracted, after the third ECO round | no negative slack | setup -4.8 ps (TNS -9.6 ps), hold -11.6 ps at FF, 31 slew misses; shift-mode hold on the core reset input -44.3 ps | third round of `make top-final` by its command lines, `runs/vcp_top_route.rst` | `c3a8035` |
 | Top setup and hold, routed, extracted, after the third ECO round, bump-site build | no negative slack | setup -27.7 ps (TNS -63.6 ps), hold +5.0 ps, 23 slew misses; shift-mode hold -17.4 ps (before the rounds: setup -69.6 ps, hold -51.6 ps, 272 slew misses) | `make top-final`, `runs/vcp_top_route.rst` | `5e7c5f2` |
 | Top setup and hold, routed, extracted, after the ECO rounds, build on the signed-off tile's views | no negative slack | rounds: setup -60.8 / -50.6 / -43.9 ps, hold +2.2 / -7.4 / -34.4 ps, slew misses 237 / 209 / 51 (before them setup -72.2 ps, hold -11.0 ps, 319); 20 threshold swaps then setup +6.28 ps, hold -34.4 ps; detailed route 0 markers in 47 min 48 s | `make top-final`, `runs/vcp_top_route.rst` | `7ff2449` |
-| Tile detailed route | no marker | new tree: 0 markers after 27 passes (1 h 38 min on 12 threads); first tree: 0 after 16 passes (2 h 19 min on 12 threads; 5 h on 8 before) | `make tile-route`, `runs/vcp_tile_route.rst` | `22a34d2`; `affd12e` |
-| Tile setup and hold, routed, extracted, before the ECO | no negative slack | new tree: setup +9.2 ps, hold +1.0 ps (tester inputs at the shift mode's earliest), 2 slew misses, 31 clock pins over 60 ps at TT on two leaves; first tree: setup -16.9 ps, hold -24.3 ps, 22 slew misses | first ECO round's check, `runs/vcp_tile_route.rst` | `22a34d2`; `affd12e` |
-| Tile setup and hold, routed, extracted, after the ECO | no negative slack | new tree, two rounds and three threshold swaps: setup +6.90 ps, hold +3.51 ps in both modes, no slew miss (after the second round -0.017 ps, after the first +0.04 ps and -3.51 ps); first tree, one round: setup -9.7 ps (TNS -27.2 ps), hold +3.8 ps, 5 slew misses up to 351 ps against 320 ps | `make tile-handoff`, `runs/vcp_tile_route.rst` | `eef4842`; `f6ffc5f`; `b27bd85` |
+| Tile detailed route | no marker | 0 markers after 9 passes (1 h 52 min on 12 threads); before the queue change 0 after 27 passes (1 h 38 min) | `make tile-route`, `runs/vcp_tile_route.rst` | `b19a5ff`; `22a34d2` |
+| Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup +13.79 ps, hold +2.91 ps (tester inputs at the shift mode's earliest), 6 slew or capacitance misses | first ECO round's check, `runs/vcp_tile_route.rst` | `b19a5ff` |
+| Tile setup and hold, routed, extracted, after the ECO | no negative slack | first round (routed) setup +9.93 ps, hold -0.29 ps on one scan input; second round, 65 hold swaps to RVT: setup +9.93 ps, hold +5.01 ps in both modes, no slew miss | `make tile-handoff`, `runs/vcp_tile_route.rst` | `8ad8394` |
 | Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | bump-site build: setup -27.7 ps at SS (func, TNS -281.6 ps with the tiles' own misses); hold -7.7 ps at FF in func and shift (the tiles' intake registers); build before (third ECO round): setup -9.7 ps, hold -11.6 ps at FF in func, -29.4 ps at FF in shift | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | core_clk insertion inside the tile | plan 250 ps | new tree: 257 to 299 ps at SS, mean 273 ps (tree stage), 267 to 319 ps at global route, 195.7 to 264.0 ps as the clock tree path of interim views of its routed database before the ECO; first tree: 326 to 391 ps at SS, mean 363 ps (tree stage), 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`, `runs/vcp_tile_route.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `306d022`; `1b5d9c8`; `b27bd85` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | bump-site build: skew 184.7 ps and insertion 739.9 ps at SS, 167.7 / 590.1 ps at TT, 161.5 / 507.7 ps at FF (44,486 sinks); build before: 214.3 / 759.7 ps at SS | `make clock-skew`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
-| SLVT share | at most 32% a level | tile 6.92% of 37,417 cells (the signed-off tile, and again on its rebuild of 2026-12-22); top 1.13% (378 of 33,325, bump-site build), both sign-off netlists | `make vt-share` | `eef4842`; `9e08c81` |
-| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, every mode and corner (setup +6.9 ps, hold +3.5 ps, cell area 5,364.6 um2, power 1.223 mW); first tree: SIGNOFF FAIL on slack, clocks and electrical | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `eef4842`; `521c6af` |
+| SLVT share | at most 32% a level | tile 6.30% of 38,886 cells (sign-off netlist of the tile with the 8-entry queue); top 1.13% (378 of 33,325, bump-site build) | `make vt-share` (`scripts/vt_share.py` on the tile alone for the new tile) | `8ad8394`; `9e08c81` |
+| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on clocks: 26 checks pass (setup +9.93 ps, hold +5.01 ps, cell area 5,658.2 um2, power 1.204 mW); clock slew 77.1 ps at TT on 10 pins of one leaf (limit 60 ps). Before the queue change: SIGNOFF PASS, 27 checks (`eef4842`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `8ad8394` |
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on the build on the signed-off tile's views: 24 checks pass, setup (+6.3 ps), ir and levels among them; hold -41.8 ps at FF (`in_valid` into `u_stream_in`, 26 endpoints) and -34.4 ps at SS, 51 load pins over the slew limit (worst 468 ps), port skew 96 ps on `in_ready`, 11 clock pins over 60 ps at TT and the 'tool:' well row of lvs stay open; bump-site build: SIGNOFF OPEN, 23 pass | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `53cf9c4`; `9e08c81` |
-| Tile scan shift, routed | every chain | 2 chains shift (2,472 and 2,471 cycles) | `make scan-shift-tile` | `521c6af` |
+| Tile scan shift, routed | every chain | 2 chains shift (2,729 and 2,728 cycles) | `make scan-shift-tile` | `8ad8394` |
 | Top scan shift | every chain | 17 chains shift through the final top of the bump-site build (also the build before) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | Idle over full-load power | at most 15% | 13.32% (idle 4.82 mW over load 36.16 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; bump-site build; 13.29% on the build before) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top passes on the build on the signed-off tile's views (the grid halo of `c810c73`; sign-off's figure was not copied into the record); bump-site build 2.40% on VDD (16.8 mV, standard cells in the spine, on the rails next to the FIFO macro pairs, which had no via to the straps over the pairs); build before: 4.09% on VDD and 4.95% on VSS | tile and top sign-off runs, `runs/vcp_top_signoff.rst`, `runs/vcp_top_grid.rst` | `521c6af`; `53cf9c4`; `9e08c81`; `cf4a67e` |
@@ -92,37 +92,49 @@ RTL changes after freeze, each with its reason:
   (the specification, Stage FIFOs, crossbar and stall). Reason: a tile that popped on every instruction issued
   two instructions in three cycles at the top (bench run `full_rate`, 400 of 600 cycles; 600 after the change).
 
-The design is not signed off. Both levels are being laid out again on the RTL of `b19a5ff`, whose tile has 33,152
-cells at synthesis and 5,673 um2 of cells (65% of the core) at global route. Rows of the table whose commit comes
-before `b19a5ff` were measured on the RTL before that change. The top's sign-off figures in the table and the rows
-of `signoff/pending` come from its build at `7ff2449`, and are to be read again on the new build. The tile was
-signed off on the earlier RTL (`signoff run signoff/vcp_tile.toml --record` at `eef4842`, SIGNOFF PASS, 27 checks,
-`runs/vcp_tile_signoff.rst`).
+The design is not signed off. Both levels are laid out again on the RTL of `b19a5ff`. Its tile has 33,152 cells at
+synthesis and a 133.92 x 66.96 um outline; the top's outline is 567.27 x 187.11 um. Rows of the table whose commit
+comes before `b19a5ff` were measured on the RTL before that change. The top's sign-off figures in the table and
+the rows of `signoff/pending` come from its build at `7ff2449` on the earlier RTL, and are to be read again on the
+new build.
 
-On the new RTL the tile routed clean in 9 passes and its first ECO round's extraction read setup +13.8 ps and hold
-+2.9 ps (`runs/vcp_tile_route.rst`); its ECO rounds, hand-off views and sign-off run had not ended when this was
-written. The top is placed and routed on views of the routed tile from before its ECO rounds
-(`make tile-views-route`), so that its placement and routes run while the tile's rounds do. Its own ECO rounds,
-stream and sign-off read the hand-off views, and its first round stops unless the two LEFs are equal. The top's
-tree stage now puts each branch's first buffer back at the root after the tree builder has moved it toward the
-branch's sinks, which had made the SRAMs' clock as late at FF as at SS (`runs/vcp_top_cts.rst`).
+The tile on the new RTL went to GDS and its hand-off views (`make tile-handoff` at `8ad8394`). Its sign-off run
+passed 26 checks and failed clocks: 10 register clock pins at up to 77.1 ps at TT against 60 ps, all on one leaf
+of the execute stage's clock (`runs/vcp_tile_signoff.rst`). The first round's clock edits now split that leaf as
+well (`flow/tile/eco_clock.tcl`), and the tile is being built again from its first round. Its second round
+repairs hold by threshold swaps, with no cell moved and no wire changed (`flow/common/eco_vt_hold.tcl`).
+
+The top is placed and routed on views of the routed tile from before its ECO rounds (`make tile-views-route`), and
+its ECO rounds, stream and sign-off read the hand-off views; its first round stops unless the two LEFs are equal.
+On the new RTL its detailed route stopped converging at 168 markers, nearly all in one spot of the spine
+(`runs/vcp_top_route.rst`), so the top has no routed database on this RTL.
 
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`), the testbench (every run
 passes at both levels, and the mutant check passes), constraints for both modes at both levels, and the flow to
-GDS at both levels (`make tile-handoff`, `make top-final`).
+GDS of the tile (`make tile-handoff`). The top's flow (`make top-final`) reached GDS on the earlier RTL only.
 
 Open, besides the new build's sign-off:
 
+- The tile's clock slew at TT on the new RTL (77.1 ps on 10 pins), until the tile built again with the added
+  split passes sign-off.
+- The top's detailed route on the new RTL: 168 markers stay where the crossbar's select logic (OA222x2 cells at up
+  to about 20 signal pins per square micron) meets the spine's M5 supply strap and its via column, 25 um west of
+  the clock root. A scratch build with one site of padding on every cell was under way (`runs/vcp_top_route.rst`).
 - The top's misses on the build at `7ff2449`, each with its row in `signoff/pending`: hold at FF from `in_valid`
   and at SS into a FIFO's scan input, 51 load pins over the slew limit, port skew of 96 ps on `in_ready`, 11 clock
   pins over 60 ps at TT, and flat timing, skew and insertion across the hierarchy (bump-site build).
+- Shift-mode hold at the top: -11.0 ps at FF on 2 endpoints (`core_rst_n` into the crossbar's credit registers) on
+  the bump-site build. Its figure on the build at `7ff2449` was not recorded, and its row in `signoff/pending`
+  matches every shift-mode hold item, so a new miss there would read OPEN rather than FAIL until the row is
+  narrowed on the new build.
 - The top's LVS well item counts the tiles' own n-wells without their taps. It stands as a 'tool:' row, with the
   tile's own wells item in its place.
-- Each ECO round's route moves wires that the round did not change, clock wires too (`runs/vcp_top_route.rst`).
+- Each routed ECO round moves wires that the round did not change, clock wires too (`runs/vcp_top_route.rst`).
   Every ECO route attempt revisits the whole die, and attempts stop on DRT-1231 (a pin without access on a net that
-  the round did not touch), whose cause is not known. An attempt that stops hands the nets around that pin to the
-  next, and the last can route the whole block again from its guides (`flow/common/eco_route.tcl`).
+  the round did not touch, far from its new cells), whose cause is not known. An attempt that stops hands the nets
+  around that pin to the next, and the last can route the whole block again from its guides
+  (`flow/common/eco_route.tcl`). The tile's second round no longer routes: it swaps thresholds.
 - The west tile clock pins arrived late on the builds before the change above; moving the trunk's arms into the
   channel below the SRAM band was tried and not taken (`runs/vcp_top_cts.rst`).
 - Sign-off counts the SRAM macros' power at 6.47 and 6.97 mW where the specification gives 1.5 and 2 mW
