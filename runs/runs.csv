@@ -88,3 +88,5 @@ vcp_top_grt_queue8_root,2026-12-24,4ab016e,vcp_top,global_route,-0.0075,-0.0318,
 vcp_tile_eco2_queue8,2026-12-24,8ad8394,vcp_tile,eco,0.00993,0.0,0.00501,,0,,,,"second round by threshold swaps: 65 scan flops LVT to RVT, no cell moved, no wire changed; both modes, 0 slew misses (a routed second round of 56 hold buffers came clean from the whole tile's guides after 14 passes: +9.12 / +3.26 ps, not handed off)"
 vcp_tile_signoff_queue8,2026-12-24,8ad8394,vcp_tile,signoff,0.009928,,0.005012,,0,5658.2,,33152,"SIGNOFF FAIL on clocks: 10 clock pins at up to 77.1 ps at TT on leaf clknet_leaf_9_execute1_clk; 26 checks pass"
 vcp_top_route_queue8,2026-12-24,8ad8394,vcp_top,route,,,,,168,,,,"detailed route from vcp_top_grt_queue8_root, 8 threads: 168 markers after passes 14 and 15, stopped; 145 of 148 parsed markers at x 255-270, y 76-95 um (crossbar select logic at the spine's M5 strap)"
+vcp_tile_eco_split3_queue8,2026-12-24,ab6dfdf,vcp_tile,eco,0.00508,0.0,0.00276,,0,,,,"first round with the leaf 9 split: 1,294 nets, attempts 1-2 DRT-1231, attempt 3 clean in 9 passes (-0.05 / -5.58 ps); 67 hold swaps, 3 setup swaps; both modes, 0 slew misses"
+vcp_tile_signoff_queue8_split3,2026-12-24,ab6dfdf,vcp_tile,signoff,0.005078,,0.002765,,0,5659.1,,33152,"SIGNOFF PASS, 27 checks; scan shift 2,729 and 2,728 cycles; SLVT 6.29%"

@@ -6,18 +6,18 @@ vcp_tile,bench_idle_end_ns,70136.9
 vcp_tile,bench_idle_start_ns,67359.4
 vcp_tile,bench_load_end_ns,65613.4
 vcp_tile,bench_load_start_ns,49686.1
-vcp_tile,cell_area_um2,5658.21
+vcp_tile,cell_area_um2,5659.12
 vcp_tile,core_area_um2,8676.24
 vcp_tile,die_area_um2,8967.28
 vcp_tile,excepted_endpoints,0
 vcp_tile,exceptions,4
-vcp_tile,hold_slack_ns,0.005012
+vcp_tile,hold_slack_ns,0.002765
 vcp_tile,period_ns,1.111
-vcp_tile,power_mw,1.20374
-vcp_tile,setup_slack_ns,0.009928
+vcp_tile,power_mw,1.20403
+vcp_tile,setup_slack_ns,0.005078
 vcp_tile,synth_cells,33152
 vcp_tile,timed_endpoints,22416
-vcp_tile,wire_length_um,208400
+vcp_tile,wire_length_um,208403
 vcp_top,bench_acs_step_cycles,8
 vcp_top,bench_cycles,64227
 vcp_top,bench_decoded_mbps,112.51

@@ -205,3 +205,20 @@ runs again from the first round.
 
 ``make scan-shift-tile``: chain 0 out after 2,729 cycles inverted, chain 1 after 2,728 cycles true, as recorded,
 SCAN SHIFT PASS. ``scripts/vt_share.py`` on the sign-off netlist: 6.30% SLVT of 38,886 cells, PASS.
+
+Tile with the 8-entry input queue, after the third clock split (2026-12-24)
+-----------------------------------------------------------------------------
+
+``make tile-handoff`` at ``ab6dfdf`` (``runs/vcp_tile_route.rst``, "First round with the third clock split"), then
+``signoff run signoff/vcp_tile.toml --record -j 8 --out build/signoff/vcp_tile``:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 268 s
+   figures: synth_cells=33152 die_area_um2=8967.3 core_area_um2=8676.2 cell_area_um2=5659.1 wire_length_um=2.084e+05
+            power_mw=1.204 period_ns=1.111 setup_slack_ns=0.005078 hold_slack_ns=0.002765 timed_endpoints=22416
+   SIGNOFF PASS vcp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's figures. ``make scan-shift-tile``: chain 0 after 2,729 cycles inverted,
+chain 1 after 2,728 cycles true, SCAN SHIFT PASS. ``scripts/vt_share.py`` on the sign-off netlist: 6.29% SLVT of
+38,895 cells, PASS.

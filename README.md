@@ -39,14 +39,14 @@ Every figure names the run that made it. Placement figures use ideal clocks and 
 | Top setup and hold, routed, extracted, after the ECO rounds, build on the signed-off tile's views | no negative slack | rounds: setup -60.8 / -50.6 / -43.9 ps, hold +2.2 / -7.4 / -34.4 ps, slew misses 237 / 209 / 51 (before them setup -72.2 ps, hold -11.0 ps, 319); 20 threshold swaps then setup +6.28 ps, hold -34.4 ps; detailed route 0 markers in 47 min 48 s | `make top-final`, `runs/vcp_top_route.rst` | `7ff2449` |
 | Tile detailed route | no marker | 0 markers after 9 passes (1 h 52 min on 12 threads); before the queue change 0 after 27 passes (1 h 38 min) | `make tile-route`, `runs/vcp_tile_route.rst` | `b19a5ff`; `22a34d2` |
 | Tile setup and hold, routed, extracted, before the ECO | no negative slack | setup +13.79 ps, hold +2.91 ps (tester inputs at the shift mode's earliest), 6 slew or capacitance misses | first ECO round's check, `runs/vcp_tile_route.rst` | `b19a5ff` |
-| Tile setup and hold, routed, extracted, after the ECO | no negative slack | first round (routed) setup +9.93 ps, hold -0.29 ps on one scan input; second round, 65 hold swaps to RVT: setup +9.93 ps, hold +5.01 ps in both modes, no slew miss | `make tile-handoff`, `runs/vcp_tile_route.rst` | `8ad8394` |
+| Tile setup and hold, routed, extracted, after the ECO | no negative slack | first round (routed, three clock splits) setup -0.05 ps, hold -5.58 ps; second round, 67 hold swaps to RVT; 3 setup swaps: setup +5.08 ps, hold +2.76 ps in both modes, no slew miss | `make tile-handoff`, `runs/vcp_tile_route.rst` | `ab6dfdf` |
 | Setup at SS, hold at SS and FF, routed, flat across the hierarchy | no negative slack | bump-site build: setup -27.7 ps at SS (func, TNS -281.6 ps with the tiles' own misses); hold -7.7 ps at FF in func and shift (the tiles' intake registers); build before (third ECO round): setup -9.7 ps, hold -11.6 ps at FF in func, -29.4 ps at FF in shift | `make flat-timing` on the top's sign-off outputs, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | core_clk insertion inside the tile | plan 250 ps | new tree: 257 to 299 ps at SS, mean 273 ps (tree stage), 267 to 319 ps at global route, 195.7 to 264.0 ps as the clock tree path of interim views of its routed database before the ECO; first tree: 326 to 391 ps at SS, mean 363 ps (tree stage), 258 to 385 ps at SS in the routed tile's view | `runs/vcp_tile_cts.rst`, `runs/vcp_tile_route.rst`; `build/vcp_tile/views/vcp_tile_ss.lib` of `make tile-handoff` | `306d022`; `1b5d9c8`; `b27bd85` |
 | core_clk skew, insertion across the hierarchy | 100 ps, 600 ps | bump-site build: skew 184.7 ps and insertion 739.9 ps at SS, 167.7 / 590.1 ps at TT, 161.5 / 507.7 ps at FF (44,486 sinks); build before: 214.3 / 759.7 ps at SS | `make clock-skew`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
-| SLVT share | at most 32% a level | tile 6.30% of 38,886 cells (sign-off netlist of the tile with the 8-entry queue); top 1.13% (378 of 33,325, bump-site build) | `make vt-share` (`scripts/vt_share.py` on the tile alone for the new tile) | `8ad8394`; `9e08c81` |
-| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on clocks: 26 checks pass (setup +9.93 ps, hold +5.01 ps, cell area 5,658.2 um2, power 1.204 mW); clock slew 77.1 ps at TT on 10 pins of one leaf (limit 60 ps). Before the queue change: SIGNOFF PASS, 27 checks (`eef4842`) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `8ad8394` |
+| SLVT share | at most 32% a level | tile 6.29% of 38,895 cells (sign-off netlist of the tile with the 8-entry queue); top 1.13% (378 of 33,325, bump-site build) | `make vt-share` (`scripts/vt_share.py` on the tile alone for the new tile) | `ab6dfdf`; `9e08c81` |
+| Tile sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, every mode and corner (setup +5.08 ps, hold +2.76 ps, cell area 5,659.1 um2, power 1.204 mW); the hand-off before the third clock split failed clocks (77.1 ps at TT on 10 pins) | `signoff run signoff/vcp_tile.toml --record`, `runs/vcp_tile_signoff.rst` | `ab6dfdf`; `8ad8394` |
 | Top sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL on the build on the signed-off tile's views: 24 checks pass, setup (+6.3 ps), ir and levels among them; hold -41.8 ps at FF (`in_valid` into `u_stream_in`, 26 endpoints) and -34.4 ps at SS, 51 load pins over the slew limit (worst 468 ps), port skew 96 ps on `in_ready`, 11 clock pins over 60 ps at TT and the 'tool:' well row of lvs stay open; bump-site build: SIGNOFF OPEN, 23 pass | `signoff run signoff/vcp_top.toml --record`, `runs/vcp_top_signoff.rst` | `53cf9c4`; `9e08c81` |
-| Tile scan shift, routed | every chain | 2 chains shift (2,729 and 2,728 cycles) | `make scan-shift-tile` | `8ad8394` |
+| Tile scan shift, routed | every chain | 2 chains shift (2,729 and 2,728 cycles) | `make scan-shift-tile` | `ab6dfdf` |
 | Top scan shift | every chain | 17 chains shift through the final top of the bump-site build (also the build before) and the routed tile (2,778 to 2,780 cycles through the tiles, 107 on the ring chain) | `make scan-shift-top`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | Idle over full-load power | at most 15% | 13.32% (idle 4.82 mW over load 36.16 mW of standard cells, routed netlists and extracted parasitics at TT, propagated clocks; bump-site build; 13.29% on the build before) | `make power-ratio`, `runs/vcp_top_signoff.rst` | `9e08c81`; `cf4a67e` |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.14%; top passes on the build on the signed-off tile's views (the grid halo of `c810c73`; sign-off's figure was not copied into the record); bump-site build 2.40% on VDD (16.8 mV, standard cells in the spine, on the rails next to the FIFO macro pairs, which had no via to the straps over the pairs); build before: 4.09% on VDD and 4.95% on VSS | tile and top sign-off runs, `runs/vcp_top_signoff.rst`, `runs/vcp_top_grid.rst` | `521c6af`; `53cf9c4`; `9e08c81`; `cf4a67e` |
@@ -98,11 +98,10 @@ comes before `b19a5ff` were measured on the RTL before that change. The top's si
 the rows of `signoff/pending` come from its build at `7ff2449` on the earlier RTL, and are to be read again on the
 new build.
 
-The tile on the new RTL went to GDS and its hand-off views (`make tile-handoff` at `8ad8394`). Its sign-off run
-passed 26 checks and failed clocks: 10 register clock pins at up to 77.1 ps at TT against 60 ps, all on one leaf
-of the execute stage's clock (`runs/vcp_tile_signoff.rst`). The first round's clock edits now split that leaf as
-well (`flow/tile/eco_clock.tcl`), and the tile is being built again from its first round. Its second round
-repairs hold by threshold swaps, with no cell moved and no wire changed (`flow/common/eco_vt_hold.tcl`).
+The tile on the new RTL is signed off: `make tile-handoff` at `ab6dfdf`, then `signoff run
+signoff/vcp_tile.toml --record`, SIGNOFF PASS with 27 checks (`runs/vcp_tile_signoff.rst`). Its first ECO round
+splits three clock leaves (`flow/tile/eco_clock.tcl`); its second repairs hold by threshold swaps, with no cell
+moved and no wire changed (`flow/common/eco_vt_hold.tcl`). Its hold margin is 2.76 ps at FF.
 
 The top is placed and routed on views of the routed tile from before its ECO rounds (`make tile-views-route`), and
 its ECO rounds, stream and sign-off read the hand-off views; its first round stops unless the two LEFs are equal.
@@ -116,11 +115,13 @@ GDS of the tile (`make tile-handoff`). The top's flow (`make top-final`) reached
 
 Open, besides the new build's sign-off:
 
-- The tile's clock slew at TT on the new RTL (77.1 ps on 10 pins), until the tile built again with the added
-  split passes sign-off.
+- The tile's hold margin (2.76 ps at FF) is under the 4 to 6 ps by which flat timing read hold inside a block
+  worse on earlier builds; flat timing has not run on the new tile.
 - The top's detailed route on the new RTL: 168 markers stay where the crossbar's select logic (OA222x2 cells at up
   to about 20 signal pins per square micron) meets the spine's M5 supply strap and its via column, 25 um west of
-  the clock root. A scratch build with one site of padding on every cell was under way (`runs/vcp_top_route.rst`).
+  the clock root. A scratch build with one site of padding on every cell read -97.6 ps before repair at global
+  route (-251.6 ps without) and came down to 17 to 24 markers in the same spot, where it stayed for 40 passes; the
+  padding is not in the flow (`runs/vcp_top_route.rst`).
 - The top's misses on the build at `7ff2449`, each with its row in `signoff/pending`: hold at FF from `in_valid`
   and at SS into a FIFO's scan input, 51 load pins over the slew limit, port skew of 96 ps on `in_ready`, 11 clock
   pins over 60 ps at TT, and flat timing, skew and insertion across the hierarchy (bump-site build).
