@@ -22,7 +22,12 @@ foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 }
 
 # Timing-driven global placement around the fixed port registers
-global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+# Every cell is padded by one site on each side, here and in legalisation (flow/top/place.tcl). Without it the
+# crossbar's select logic packed about 1,000 OA222 cells into 27 x 25 um west of the clock root, some 20 signal
+# pins a square micron, and the detailed route held at 168 markers there. With the padding the same floorplan
+# routed that spot clean by its 13th pass, and read better at global route (setup -97.6 against -251.6 ps, FF
+# hold -49.8 against -102.4 ps before repair). The global placer takes padding only from these options.
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Release the port registers
 # Repair may size them up, so they go back to PLACED and legalisation moves them by a few sites at most.

@@ -52,7 +52,11 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# The M6 pairs stand at 4.05 um past each multiple of 10.8 um, clear of the tiles' pin edges on the spine (the
+# check after pdngen). At 2.7 um a VSS and a VDD strap lay over the south tiles' pin strip (y 67.5 to 67.77 um)
+# and the M5 straps ended on their vias 0.1 um above it: tile pins on M5 under a strap could then leave neither
+# up on M5 nor through V5, and the detailed route kept 17 markers there after 64 passes.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.05
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
@@ -90,6 +94,56 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 source $::env(TOP_FLOW)/rail_vias.tcl
+
+# Keep the tiles' pin edges on the spine clear of the core straps
+# Each tile has its signal pins on M3 and M5 along its edge on the spine, 0.27 um deep. No M5 or M6 supply shape
+# of the top may lie over that strip or within 0.5 um of the edge beside it, so that every pin can leave on M5
+# and through V5. The 0.5 um is below the 0.79 um at which the M5 straps end beside the north tiles' pins, where
+# the detailed route left no marker.
+set clear [ord::microns_to_dbu 0.5]
+set depth [ord::microns_to_dbu 0.27]
+set blocked 0
+foreach tile [[ord::get_db_block] getInsts] {
+    if {[[$tile getMaster] getName] ne "vcp_tile"} continue
+    set box [$tile getBBox]
+    if {[$tile getOrient] eq "R0"} {
+        set band [list [$box xMin] [expr {[$box yMax] - $depth}] [$box xMax] [expr {[$box yMax] + $clear}]]
+    } elseif {[$tile getOrient] eq "MX"} {
+        set band [list [$box xMin] [expr {[$box yMin] - $clear}] [$box xMax] [expr {[$box yMin] + $depth}]]
+    } else {
+        error "grid: [$tile getName] has orientation [$tile getOrient], the pin edge check knows R0 and MX"
+    }
+    lassign $band bx0 by0 bx1 by1
+    foreach net {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getTechVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$shape getTechLayer] getName]]
+                }
+                if {"M5" ni $layers && "M6" ni $layers} continue
+                if {[$shape xMax] <= $bx0 || [$shape xMin] >= $bx1 || [$shape yMax] <= $by0 || [$shape yMin] >= $by1} {
+                    continue
+                }
+                if {$blocked < 10} {
+                    puts [format "grid: %s %s shape at (%.3f %.3f) (%.3f %.3f) lies at %s's pin edge" $net $layers \
+                        [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+                        [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]] [$tile getName]]
+                }
+                incr blocked
+            }
+        }
+    }
+}
+if {$blocked > 0} {
+    error "grid: $blocked supply shapes on M5 or M6 lie at the tiles' pin edges on the spine"
+}
+puts "grid: the tiles' pin edges on the spine are clear of M5 and M6 supply shapes"
 
 # Keep the supply pins at the bump sites only
 # pdngen makes pins of whole M9 straps and where lower straps and rails meet the die edge; the parent grid

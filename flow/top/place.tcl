@@ -81,6 +81,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# One site of padding on each side of every cell, as in global placement (flow/top/global_place.tcl)
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # Repair setup at SS
