@@ -90,3 +90,4 @@ vcp_tile_signoff_queue8,2026-12-24,8ad8394,vcp_tile,signoff,0.009928,,0.005012,,
 vcp_top_route_queue8,2026-12-24,8ad8394,vcp_top,route,,,,,168,,,,"detailed route from vcp_top_grt_queue8_root, 8 threads: 168 markers after passes 14 and 15, stopped; 145 of 148 parsed markers at x 255-270, y 76-95 um (crossbar select logic at the spine's M5 strap)"
 vcp_tile_eco_split3_queue8,2026-12-24,ab6dfdf,vcp_tile,eco,0.00508,0.0,0.00276,,0,,,,"first round with the leaf 9 split: 1,294 nets, attempts 1-2 DRT-1231, attempt 3 clean in 9 passes (-0.05 / -5.58 ps); 67 hold swaps, 3 setup swaps; both modes, 0 slew misses"
 vcp_tile_signoff_queue8_split3,2026-12-24,ab6dfdf,vcp_tile,signoff,0.005078,,0.002765,,0,5659.1,,33152,"SIGNOFF PASS, 27 checks; scan shift 2,729 and 2,728 cycles; SLVT 6.29%"
+vcp_top_route_queue8_m6,2026-12-24,3fb179c,vcp_top,route,,,,,0,,76,,"detailed route from floorplan with one site of padding and the M6 pairs off the south tiles' pin edge: 0 violations after 9 passes, 34 min 53 s on 8 threads; global route after repair -0.4 ps setup, hold +5.0 / +3.6 ps"
