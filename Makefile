@@ -38,7 +38,7 @@ clean:
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) tile-handoff tile-views-route || failed="$$failed tile-flow"; \
+	$(MAKE) tile-handoff || failed="$$failed tile-flow"; \
 	$(MAKE) top-final || failed="$$failed top-flow"; \
 	signoff run signoff/vcp_tile.toml --out $(BUILD)/signoff/vcp_tile || failed="$$failed signoff-tile"; \
 	signoff run signoff/vcp_top.toml --out $(BUILD)/signoff/vcp_top || failed="$$failed signoff-top"; \

@@ -4,10 +4,11 @@ include flow/common/platform.mk
 
 TOP_BUILD := $(BUILD)/vcp_top
 TOP_FLOW := flow/top
-# The top is placed and routed on the routed tile's views from before its ECO rounds, and its own ECO rounds,
-# streaming and sign-off read the hand-off views. The two LEFs must be equal (checked in top-eco1).
+# The top is placed and routed on the tile's hand-off views, which its ECO rounds, streaming and sign-off read
+# too. Interim views (views_route, views_grt) let a scratch top start ahead of the signed-off tile: the first
+# ECO round then stops unless their LEF equals the hand-off LEF (the tile's ECO route can change its blockages).
 TOP_TILE_VIEWS ?= $(BUILD)/vcp_tile/views
-TOP_PLAN_VIEWS ?= $(BUILD)/vcp_tile/views_route
+TOP_PLAN_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/vcp_top.func.sdc
 TOP_THREADS := 4

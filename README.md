@@ -103,10 +103,13 @@ signoff/vcp_tile.toml --record`, SIGNOFF PASS with 27 checks (`runs/vcp_tile_sig
 splits three clock leaves (`flow/tile/eco_clock.tcl`); its second repairs hold by threshold swaps, with no cell
 moved and no wire changed (`flow/common/eco_vt_hold.tcl`). Its hold margin is 2.76 ps at FF.
 
-The top is placed and routed on views of the routed tile from before its ECO rounds (`make tile-views-route`), and
-its ECO rounds, stream and sign-off read the hand-off views; its first round stops unless the two LEFs are equal.
-On the new RTL its detailed route stopped converging at 168 markers, nearly all in one spot of the spine
-(`runs/vcp_top_route.rst`), so the top has no routed database on this RTL.
+The top is placed and routed on the tile's hand-off views, which its ECO rounds, stream and sign-off read too;
+with interim views its first ECO round stops unless their LEF equals the hand-off LEF. On the new RTL the top routed
+clean on the routed tile's interim views (`make top-route` at `3fb179c` with `TOP_PLAN_VIEWS` at the interim views:
+0 violations after 9 passes, `runs/vcp_top_route.rst`), with one site of padding on every cell and the core M6
+straps moved off the south tiles' pin edge. The hand-off LEF differs from the interim one (the tile's ECO route
+moved its blockages 48 nm closer to its outer edge), so that database did not go on to the ECO rounds; the top on
+the hand-off views has no routed database yet.
 
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`), the testbench (every run
@@ -117,11 +120,6 @@ Open, besides the new build's sign-off:
 
 - The tile's hold margin (2.76 ps at FF) is under the 4 to 6 ps by which flat timing read hold inside a block
   worse on earlier builds; flat timing has not run on the new tile.
-- The top's detailed route on the new RTL: 168 markers stay where the crossbar's select logic (OA222x2 cells at up
-  to about 20 signal pins per square micron) meets the spine's M5 supply strap and its via column, 25 um west of
-  the clock root. A scratch build with one site of padding on every cell read -97.6 ps before repair at global
-  route (-251.6 ps without) and came down to 17 to 24 markers in the same spot, where it stayed for 40 passes; the
-  padding is not in the flow (`runs/vcp_top_route.rst`).
 - The top's misses on the build at `7ff2449`, each with its row in `signoff/pending`: hold at FF from `in_valid`
   and at SS into a FIFO's scan input, 51 load pins over the slew limit, port skew of 96 ps on `in_ready`, 11 clock
   pins over 60 ps at TT, and flat timing, skew and insertion across the hierarchy (bump-site build).
@@ -159,8 +157,9 @@ make tile-place    # tile through placement
 make tile-handoff  # tile through routing, fill, ECO, GDS and its hand-off views
 make top-place     # top through placement, on the tile's views
 make top-grid-probe  # the top grid's static drop at the floorplan from the bump sites, an estimate
-make tile-views-route  # views of the routed tile before its ECO rounds, on which the top is placed and routed
-make top-final     # top to GDS: placed and routed on those views, its ECO rounds and stream on the hand-off views
+make tile-views-route  # interim views of the routed tile before its ECO rounds, for scratch top runs:
+                   # make top-route TOP_PLAN_VIEWS=build/vcp_tile/views_route
+make top-final     # top to GDS on the hand-off views: place, route, ECO rounds, stream
 make tile-views-grt  # interim tile views from its global route, for scratch top runs ahead of the routed tile:
                    # make top-cts TOP_PLAN_VIEWS=build/vcp_tile/views_grt
 make signoff       # both levels to GDS, then signoff run at each level and the own scripts
