@@ -91,3 +91,4 @@ vcp_top_route_queue8,2026-12-24,8ad8394,vcp_top,route,,,,,168,,,,"detailed route
 vcp_tile_eco_split3_queue8,2026-12-24,ab6dfdf,vcp_tile,eco,0.00508,0.0,0.00276,,0,,,,"first round with the leaf 9 split: 1,294 nets, attempts 1-2 DRT-1231, attempt 3 clean in 9 passes (-0.05 / -5.58 ps); 67 hold swaps, 3 setup swaps; both modes, 0 slew misses"
 vcp_tile_signoff_queue8_split3,2026-12-24,ab6dfdf,vcp_tile,signoff,0.005078,,0.002765,,0,5659.1,,33152,"SIGNOFF PASS, 27 checks; scan shift 2,729 and 2,728 cycles; SLVT 6.29%"
 vcp_top_route_queue8_m6,2026-12-24,3fb179c,vcp_top,route,,,,,0,,76,,"detailed route from floorplan with one site of padding and the M6 pairs off the south tiles' pin edge: 0 violations after 9 passes, 34 min 53 s on 8 threads; global route after repair -0.4 ps setup, hold +5.0 / +3.6 ps"
+vcp_top_route_queue8_handoff,2026-12-24,679062a,vcp_top,route,,,,,0,,76,,"detailed route on the hand-off views from floorplan: 0 violations after 13 passes, 42 min 6 s on 8 threads; global route after repair +3.1 ps setup, hold +5.0 / +4.8 ps; extracted before the first ECO round -124.0 ps setup, -25.8 ps hold, 189 slew or capacitance misses"

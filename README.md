@@ -108,8 +108,9 @@ with interim views its first ECO round stops unless their LEF equals the hand-of
 clean on the routed tile's interim views (`make top-route` at `3fb179c` with `TOP_PLAN_VIEWS` at the interim views:
 0 violations after 9 passes, `runs/vcp_top_route.rst`), with one site of padding on every cell and the core M6
 straps moved off the south tiles' pin edge. The hand-off LEF differs from the interim one (the tile's ECO route
-moved its blockages 48 nm closer to its outer edge), so that database did not go on to the ECO rounds; the top on
-the hand-off views has no routed database yet.
+moved its blockages 48 nm closer to its outer edge), so that database did not go on to the ECO rounds. Built again
+on the hand-off views (`make top-route` at `679062a`), the top routed clean as well (0 violations after 13 passes);
+its ECO rounds, stream and sign-off on this RTL have not finished.
 
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`), the testbench (every run
