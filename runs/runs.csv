@@ -92,3 +92,4 @@ vcp_tile_eco_split3_queue8,2026-12-24,ab6dfdf,vcp_tile,eco,0.00508,0.0,0.00276,,
 vcp_tile_signoff_queue8_split3,2026-12-24,ab6dfdf,vcp_tile,signoff,0.005078,,0.002765,,0,5659.1,,33152,"SIGNOFF PASS, 27 checks; scan shift 2,729 and 2,728 cycles; SLVT 6.29%"
 vcp_top_route_queue8_m6,2026-12-24,3fb179c,vcp_top,route,,,,,0,,76,,"detailed route from floorplan with one site of padding and the M6 pairs off the south tiles' pin edge: 0 violations after 9 passes, 34 min 53 s on 8 threads; global route after repair -0.4 ps setup, hold +5.0 / +3.6 ps"
 vcp_top_route_queue8_handoff,2026-12-24,679062a,vcp_top,route,,,,,0,,76,,"detailed route on the hand-off views from floorplan: 0 violations after 13 passes, 42 min 6 s on 8 threads; global route after repair +3.1 ps setup, hold +5.0 / +4.8 ps; extracted before the first ECO round -124.0 ps setup, -25.8 ps hold, 189 slew or capacitance misses"
+vcp_top_eco_queue8_handoff,2026-12-24,76ab34b,vcp_top,eco,0.00504,0.0,-0.00218,,0,,,,"three routed ECO rounds (each first attempt stopped on DRT-1231 at tile_in_data[446]/SE) and 11 threshold swaps; signoff --only slack,clocks,electrical: hold -2.18 ps at FF in both modes (1 endpoint), 17 load pins over 320 ps at SS, port skew 65.6 ps at SS, clock slew 88.5 ps at TT"

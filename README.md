@@ -95,8 +95,8 @@ RTL changes after freeze, each with its reason:
 The design is not signed off. Both levels are laid out again on the RTL of `b19a5ff`. Its tile has 33,152 cells at
 synthesis and a 133.92 x 66.96 um outline; the top's outline is 567.27 x 187.11 um. Rows of the table whose commit
 comes before `b19a5ff` were measured on the RTL before that change. The top's sign-off figures in the table and
-the rows of `signoff/pending` come from its build at `7ff2449` on the earlier RTL, and are to be read again on the
-new build.
+the rows of `signoff/pending` but those of the timing items come from its build at `7ff2449` on the earlier RTL.
+The timing rows of `signoff/pending` come from the top on the new RTL at `76ab34b` (below).
 
 The tile on the new RTL is signed off: `make tile-handoff` at `ab6dfdf`, then `signoff run
 signoff/vcp_tile.toml --record`, SIGNOFF PASS with 27 checks (`runs/vcp_tile_signoff.rst`). Its first ECO round
@@ -109,8 +109,11 @@ clean on the routed tile's interim views (`make top-route` at `3fb179c` with `TO
 0 violations after 9 passes, `runs/vcp_top_route.rst`), with one site of padding on every cell and the core M6
 straps moved off the south tiles' pin edge. The hand-off LEF differs from the interim one (the tile's ECO route
 moved its blockages 48 nm closer to its outer edge), so that database did not go on to the ECO rounds. Built again
-on the hand-off views (`make top-route` at `679062a`), the top routed clean as well (0 violations after 13 passes);
-its ECO rounds, stream and sign-off on this RTL have not finished.
+on the hand-off views (`make top-gds` at `76ab34b`), the top routed clean as well (0 violations after 13 passes)
+and reached GDS after its three ECO rounds and 11 threshold swaps. Only the timing items of sign-off ran on it
+(`--only slack,clocks,electrical`, `runs/vcp_top_route.rst`): hold -2.18 ps at FF in both modes on one endpoint,
+17 load pins over the slew limit at SS (336.4 ps at worst), port skew of 65.6 ps at SS on `source_data[511]`, and 12
+clock pins over 60 ps at TT (88.5 ps at worst). Setup slack is +5.04 ps. The other items have not run on it.
 
 Closed: the reference model and its cases, the RTL of both levels at full size, the cases of the second review of
 the plan (S1 to S5 in the design review, and S6 but for its port skew on `in_ready`), the testbench (every run
@@ -121,13 +124,12 @@ Open, besides the new build's sign-off:
 
 - The tile's hold margin (2.76 ps at FF) is under the 4 to 6 ps by which flat timing read hold inside a block
   worse on earlier builds; flat timing has not run on the new tile.
-- The top's misses on the build at `7ff2449`, each with its row in `signoff/pending`: hold at FF from `in_valid`
-  and at SS into a FIFO's scan input, 51 load pins over the slew limit, port skew of 96 ps on `in_ready`, 11 clock
-  pins over 60 ps at TT, and flat timing, skew and insertion across the hierarchy (bump-site build).
-- Shift-mode hold at the top: -11.0 ps at FF on 2 endpoints (`core_rst_n` into the crossbar's credit registers) on
-  the bump-site build. Its figure on the build at `7ff2449` was not recorded, and its row in `signoff/pending`
-  matches every shift-mode hold item, so a new miss there would read OPEN rather than FAIL until the row is
-  narrowed on the new build.
+- The top's misses on the new RTL (`76ab34b`, timing items only), each with its row in `signoff/pending`: hold
+  -2.18 ps at FF in both modes (`stage[1].u_fifo.capture_data[55]` into the stage 1 FIFO's register file), 17 load
+  pins over 320 ps at SS, port skew of 65.6 ps on `source_data[511]`, and 12 clock pins over 60 ps at TT. Flat
+  timing, skew and insertion across the hierarchy were last read on the bump-site build.
+- Each routed ECO round's first route attempt on the new top stopped on DRT-1231 at the scan enable of
+  `tile_in_data[446]`; the second attempt, with the nets around that pin freed, came clean each time.
 - The top's LVS well item counts the tiles' own n-wells without their taps. It stands as a 'tool:' row, with the
   tile's own wells item in its place.
 - Each routed ECO round moves wires that the round did not change, clock wires too (`runs/vcp_top_route.rst`).
