@@ -24,7 +24,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib $(TOP_PLAN_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
+.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-eco5 top-eco6 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -395,16 +395,67 @@ top-eco4: top-eco
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_16_check.log $(TOP_BUILD)/logs/7_17_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco4.stamp
 
+# The fifth round mends what sign-off found on the fourth one's GDS (flow/top/eco_late.tcl): leaf
+# clock drivers far from their sinks are moved to them, trims ahead of a clock gate whose port
+# registers come late are taken out, and long signal nets whose load pins miss the slew limit get
+# a repeater; then the round's repairs (hold among them) on the fourth round's extraction.
+TOP_ECO5_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco4 ECO_OUTPUT=7_eco5 ECO_REPORT=eco5 ECO_EDIT_TCL=$(TOP_FLOW)/eco_late.tcl
+TOP_ECO5_STAMP = $(TOP_BUILD)/7_eco5.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER)" \
+  --output $(TOP_BUILD)/7_eco5.odb --output $(TOP_BUILD)/7_eco5.def --output $(TOP_BUILD)/7_eco5.spef \
+  $(TOP_BUILD)/7_eco4.odb $(TOP_BUILD)/7_eco4.def $(TOP_BUILD)/7_eco4.spef $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_FLOW)/eco_late.tcl flow/common/clock_edits.tcl
+
+top-eco5: top-eco4
+	@if $(STAMP) check $(TOP_ECO5_STAMP); then exit 0; fi; set -e; \
+	echo "eco: fifth round, clock drivers, trims, repeaters and repairs on the fourth round's extraction"; \
+	$(TOP_ECO5_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_18_eco5 || exit 1; \
+	echo "eco: parasitics and timing of the fifth round, functional and shift modes"; \
+	$(TOP_ECO5_ENV) ECO_EXTRACT_DB=7_eco5 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_19_extract.log); \
+	$(TOP_ECO5_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_20_check.log); \
+	$(TOP_ECO5_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco5_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_21_check_shift.log); \
+	cat $(TOP_BUILD)/eco5.rpt $(TOP_BUILD)/eco5_after.rpt $(TOP_BUILD)/eco5_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_20_check.log $(TOP_BUILD)/logs/7_21_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco5.stamp
+
+# The sixth round repairs the hold that the fifth one's route left by threshold swaps
+# (flow/common/eco_vt_hold.tcl): no cell moves and no wire changes, and setup may not fall below
+# where it was. On the first build with the fifth round, its route left hold at -6.18 ps at FF on a
+# scan input behind a clock driver that the round had moved, and -1.76 ps on the stage 1 FIFO's
+# write data. What the swaps cannot mend is printed and left to sign-off (ECO_VT_STRICT=0).
+TOP_ECO6_SETUP_GUARD := 5.0
+TOP_ECO6_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco5 ECO_OUTPUT=7_eco6 ECO_REPORT=eco6 \
+  ECO_VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(TOP_ECO6_SETUP_GUARD) ECO_VT_ORDER="L R" ECO_VT_STRICT=0 NUM_THREADS=4
+TOP_ECO6_STAMP = $(TOP_BUILD)/7_eco6.stamp --setting "$(TOP_HOLD_MARGIN) $(TOP_ECO6_SETUP_GUARD) L R 0" \
+  --output $(TOP_BUILD)/7_eco6.odb --output $(TOP_BUILD)/7_eco6.def --output $(TOP_BUILD)/7_eco6.spef \
+  $(TOP_BUILD)/7_eco5.odb $(TOP_BUILD)/7_eco5.spef $(TOP_ECO_INPUTS) flow/common/eco_vt_hold.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco6: top-eco5
+	@if $(STAMP) check $(TOP_ECO6_STAMP); then exit 0; fi; set -e; \
+	echo "eco: sixth round, hold swaps on the fifth round's extraction"; \
+	$(TOP_ECO6_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) $(call openroad_tcl,flow/common/eco_vt_hold.tcl,$(TOP_BUILD)/logs/7_22_eco6.log); \
+	grep '^eco_vt_hold:' $(TOP_BUILD)/logs/7_22_eco6.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO6_ENV) ECO_EXTRACT_DB=7_eco6 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_23_extract.log); \
+	$(TOP_ECO6_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_24_check.log); \
+	$(TOP_ECO6_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco6_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_25_check_shift.log); \
+	cat $(TOP_BUILD)/eco6.rpt $(TOP_BUILD)/eco6_after.rpt $(TOP_BUILD)/eco6_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_24_check.log $(TOP_BUILD)/logs/7_25_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco6.stamp
+
 # Nets that keep a port's name without its port get names of their own, and the final database is extracted
 TOP_NAMES_STAMP = $(TOP_BUILD)/7_names.stamp \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def --output $(TOP_BUILD)/final.v \
   --output $(TOP_BUILD)/final.spef \
-  $(TOP_BUILD)/7_eco4.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
+  $(TOP_BUILD)/7_eco6.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
 
-top-names: top-eco4
+top-names: top-eco6
 	@if $(STAMP) check $(TOP_NAMES_STAMP); then exit 0; fi; set -e; \
 	echo "names: nets with a port's name"; \
-	$(TOP_ECO_ENV) ECO_INPUT=7_eco4 ECO_OUTPUT=final \
+	$(TOP_ECO_ENV) ECO_INPUT=7_eco6 ECO_OUTPUT=final \
 	  $(call openroad_tcl,$(TOP_FLOW)/eco_net_names.tcl,$(TOP_BUILD)/logs/7_12_names.log); \
 	grep '^eco_net_names:' $(TOP_BUILD)/logs/7_12_names.log; \
 	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_13_extract.log); \

@@ -86,7 +86,9 @@ def read_ports(netlists, top):
     else:
         raise CheckError(f"no module {top} in {', '.join(str(n) for n in netlists)}")
     ports = {}
-    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:wire\s+)?(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
+    # A keyword alone at a line's start: a net such as input_buffer_scan_in_8 that opens a line of an
+    # instance's connections is no declaration
+    declaration = re.compile(r"^[ \t]*(input|output|inout)\b\s*(?:wire\s+)?(?:\[(\d+):(\d+)\])?\s*([^;]+);", re.M)
     for direction, msb, lsb, names in declaration.findall(match.group(1)):
         width = abs(int(msb) - int(lsb)) + 1 if msb else 1
         for name in names.split(","):
