@@ -24,7 +24,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib $(TOP_PLAN_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-eco5 top-eco6 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
+.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -446,16 +446,64 @@ top-eco6: top-eco5
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_24_check.log $(TOP_BUILD)/logs/7_25_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco6.stamp
 
+# The seventh round repairs setup by threshold swaps (flow/common/eco_vt.tcl) on the sixth one's
+# extraction, as the fourth does, down to SLVT: the fifth round's moves of clock drivers left setup
+# at -22.3 ps through the decoder's survivor registers on the first build with the rail-end moves.
+TOP_ECO7_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco6 ECO_OUTPUT=7_eco7 ECO_REPORT=eco7 \
+  ECO_VT_MARGIN=$(TOP_VT_MARGIN) ECO_VT_HOLD_GUARD=$(TOP_VT_HOLD_GUARD) ECO_VT_ORDER="R L SL" ECO_VT_STRICT=0
+TOP_ECO7_STAMP = $(TOP_BUILD)/7_eco7.stamp --setting "$(TOP_VT_MARGIN) $(TOP_VT_HOLD_GUARD) R L SL 0" \
+  --output $(TOP_BUILD)/7_eco7.odb --output $(TOP_BUILD)/7_eco7.def --output $(TOP_BUILD)/7_eco7.spef \
+  $(TOP_BUILD)/7_eco6.odb $(TOP_BUILD)/7_eco6.spef $(TOP_ECO_INPUTS) flow/common/eco_vt.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco7: top-eco6
+	@if $(STAMP) check $(TOP_ECO7_STAMP); then exit 0; fi; set -e; \
+	echo "eco: seventh round, setup swaps on the sixth round's extraction"; \
+	$(TOP_ECO7_ENV) $(call openroad_tcl,flow/common/eco_vt.tcl,$(TOP_BUILD)/logs/7_26_vt.log); \
+	grep '^eco_vt:' $(TOP_BUILD)/logs/7_26_vt.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO7_ENV) ECO_EXTRACT_DB=7_eco7 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_27_extract.log); \
+	$(TOP_ECO7_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_28_check.log); \
+	$(TOP_ECO7_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco7_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_29_check_shift.log); \
+	cat $(TOP_BUILD)/eco7.rpt $(TOP_BUILD)/eco7_after.rpt $(TOP_BUILD)/eco7_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_28_check.log $(TOP_BUILD)/logs/7_29_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco7.stamp
+
+# The eighth round mends load pins over the slew limit by threshold swaps of their nets' drivers
+# (flow/common/eco_vt_slew.tcl), no cell moved and no wire changed: after the seventh round one pin
+# read 320.27 ps against 320 ps at SS.
+TOP_ECO8_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco7 ECO_OUTPUT=7_eco8 ECO_REPORT=eco8 \
+  ECO_VT_HOLD_GUARD=$(TOP_HOLD_MARGIN) ECO_VT_ORDER="R L SL" ECO_VT_STRICT=0
+TOP_ECO8_STAMP = $(TOP_BUILD)/7_eco8.stamp --setting "$(TOP_HOLD_MARGIN) R L SL 0" \
+  --output $(TOP_BUILD)/7_eco8.odb --output $(TOP_BUILD)/7_eco8.def --output $(TOP_BUILD)/7_eco8.spef \
+  $(TOP_BUILD)/7_eco7.odb $(TOP_BUILD)/7_eco7.spef $(TOP_ECO_INPUTS) flow/common/eco_vt_slew.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco8: top-eco7
+	@if $(STAMP) check $(TOP_ECO8_STAMP); then exit 0; fi; set -e; \
+	echo "eco: eighth round, slew swaps on the seventh round's extraction"; \
+	$(TOP_ECO8_ENV) ECO_SDC=$(TOP_SDC) $(call openroad_tcl,flow/common/eco_vt_slew.tcl,$(TOP_BUILD)/logs/7_30_slew.log); \
+	grep '^eco_vt_slew:' $(TOP_BUILD)/logs/7_30_slew.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO8_ENV) ECO_EXTRACT_DB=7_eco8 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_31_extract.log); \
+	$(TOP_ECO8_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_32_check.log); \
+	$(TOP_ECO8_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco8_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_33_check_shift.log); \
+	cat $(TOP_BUILD)/eco8.rpt $(TOP_BUILD)/eco8_after.rpt $(TOP_BUILD)/eco8_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_32_check.log $(TOP_BUILD)/logs/7_33_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco8.stamp
+
 # Nets that keep a port's name without its port get names of their own, and the final database is extracted
 TOP_NAMES_STAMP = $(TOP_BUILD)/7_names.stamp \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def --output $(TOP_BUILD)/final.v \
   --output $(TOP_BUILD)/final.spef \
-  $(TOP_BUILD)/7_eco6.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
+  $(TOP_BUILD)/7_eco8.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
 
-top-names: top-eco6
+top-names: top-eco8
 	@if $(STAMP) check $(TOP_NAMES_STAMP); then exit 0; fi; set -e; \
 	echo "names: nets with a port's name"; \
-	$(TOP_ECO_ENV) ECO_INPUT=7_eco6 ECO_OUTPUT=final \
+	$(TOP_ECO_ENV) ECO_INPUT=7_eco8 ECO_OUTPUT=final \
 	  $(call openroad_tcl,$(TOP_FLOW)/eco_net_names.tcl,$(TOP_BUILD)/logs/7_12_names.log); \
 	grep '^eco_net_names:' $(TOP_BUILD)/logs/7_12_names.log; \
 	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_13_extract.log); \

@@ -29,7 +29,15 @@
 #    buffering the loads (flow/top/eco_loads.tcl) does not help. Each such net
 #    gets a repeater halfway between its driver and its loads' centre, driving
 #    all of its loads.
-# 4. Hold. The one endpoint left at -2.18 ps at FF (the write data of a stage 1
+# 4. Static drop at rail ends. With the edits above, sign-off read 2.07% on VDD and
+#    2.53% on VSS against 2% (14.5 and 17.7 mV), at the east end of rows that stop
+#    4 um short of a register-file pair, 8.6 um past the last M5 strap of their
+#    rails, where three clock buffers draw 63 of the segment's 79 uW (34, 22 and
+#    7 uW in sign-off's power). Those three, named in late_rail_cells, are moved to
+#    late_rail_reach um from that strap; a name that is missing stops the session.
+#    A rule that moved every strong clock buffer over 7.5 um past its last strap
+#    (27 of them) left hold at -52.2 ps after the route, and was not kept.
+# 5. Hold. The one endpoint left at -2.18 ps at FF (the write data of a stage 1
 #    FIFO macro) is for the round's repair_timing -hold, like any other.
 
 source flow/common/clock_edits.tcl
@@ -55,6 +63,8 @@ proc eco_late_edits {} {
   set late_clock_spread_limit 50.0
   set late_port_skew_target 50.0
   set late_repeater BUFx6f_ASAP7_75t_L
+  set late_rail_cells {clkbuf_1_1_1_clock_registers_net wire20284 clkbuf_leaf_9_clock_registers_net}
+  set late_rail_reach 3.0
   set block [ord::get_db_block]
 
   # --- 1. Clock pins over the slew limit: judged before any edit
@@ -205,6 +215,63 @@ proc eco_late_edits {} {
     }
   }
 
+  # --- 4. Clock buffers at the open end of a rail
+  # The M1 and M2 rails of a row that ends at a macro's halo are fed from the last M5 strap before
+  # that end alone, up to 9.2 um away (straps 10.8 um apart). The cells of late_rail_cells that stand
+  # past their rail's last strap are moved to late_rail_reach um from it.
+  set straps {}
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "eco_late: no M5 supply straps"
+  }
+  set reach [expr {round($late_rail_reach * 1000)}]
+  set rail_moves {}
+  foreach name $late_rail_cells {
+    set inst [clock_edit_inst $name]
+    lassign [clock_edit_inst_centre $inst] x y
+    set row_box ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        set row_box $box
+        break
+      }
+    }
+    if {$row_box eq ""} {
+      error "eco_late: $name stands in no row"
+    }
+    set xs {}
+    foreach strap $straps {
+      lassign $strap sx sy0 sy1
+      if {$sy0 <= $y && $y <= $sy1 && [$row_box xMin] <= $sx && $sx <= [$row_box xMax]} {
+        lappend xs $sx
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "eco_late: no M5 strap over the row of $name"
+    }
+    set first [tcl::mathfunc::min {*}$xs]
+    set last [tcl::mathfunc::max {*}$xs]
+    if {$x > $last + $reach} {
+      set target [expr {$last + $reach}]
+    } elseif {$x < $first - $reach} {
+      set target [expr {$first - $reach}]
+    } else {
+      puts "eco_late: $name is no more than $late_rail_reach um past its rail's last strap: not moved"
+      continue
+    }
+    lappend rail_moves [list [$inst getName] $x $y $target]
+  }
+
   # --- 3. Load pins over the slew limit
   set slow_nets [dict create]
   set report_file $out/${report}_late_slew.rpt
@@ -255,6 +322,20 @@ proc eco_late_edits {} {
       [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}] $buffer $x $y]
     incr repeaters
   }
+  foreach move $rail_moves {
+    lassign $move name x y target
+    set inst [clock_edit_inst $name]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] lx ly
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$target - $width / 2}] $ly
+    foreach iterm [$inst getITerms] {
+      clock_edit_changed [$iterm getNet]
+    }
+    puts [format "eco_late: %s at %.2f %.2f is %.2f um past its rail's last strap, moved to %.2f" \
+      $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {abs($x - $target) / 1000.0 + $late_rail_reach}] \
+      [expr {$target / 1000.0}]]
+  }
   foreach move $clock_moves {
     lassign $move driver name slew spread
     puts [format "eco_late: clock net %s, worst sink slew %.1f ps at SS, sinks within %.1f um" $name $slew $spread]
@@ -275,7 +356,7 @@ proc eco_late_edits {} {
     odb::dbNet_destroy $out_net
     puts [format "eco_late: trim %s (%.1f ps at SS) taken out ahead of %s" $name $delay $gate]
   }
-  puts "eco_late: [llength $clock_moves] clock drivers moved, [llength $trim_removals] trims taken out, $repeaters repeaters"
+  puts "eco_late: [llength $rail_moves] clock buffers moved off rail ends, [llength $clock_moves] clock drivers moved, [llength $trim_removals] trims taken out, $repeaters repeaters"
 
   # The changed nets on their placement estimate, the rest on the extraction
   clock_edit_refresh $out/$input.spef
