@@ -93,3 +93,6 @@ vcp_tile_signoff_queue8_split3,2026-12-24,ab6dfdf,vcp_tile,signoff,0.005078,,0.0
 vcp_top_route_queue8_m6,2026-12-24,3fb179c,vcp_top,route,,,,,0,,76,,"detailed route from floorplan with one site of padding and the M6 pairs off the south tiles' pin edge: 0 violations after 9 passes, 34 min 53 s on 8 threads; global route after repair -0.4 ps setup, hold +5.0 / +3.6 ps"
 vcp_top_route_queue8_handoff,2026-12-24,679062a,vcp_top,route,,,,,0,,76,,"detailed route on the hand-off views from floorplan: 0 violations after 13 passes, 42 min 6 s on 8 threads; global route after repair +3.1 ps setup, hold +5.0 / +4.8 ps; extracted before the first ECO round -124.0 ps setup, -25.8 ps hold, 189 slew or capacitance misses"
 vcp_top_eco_queue8_handoff,2026-12-24,76ab34b,vcp_top,eco,0.00504,0.0,-0.00218,,0,,,,"three routed ECO rounds (each first attempt stopped on DRT-1231 at tile_in_data[446]/SE) and 11 threshold swaps; signoff --only slack,clocks,electrical: hold -2.18 ps at FF in both modes (1 endpoint), 17 load pins over 320 ps at SS, port skew 65.6 ps at SS, clock slew 88.5 ps at TT"
+vcp_top_eco5_first,2026-12-24,c3738cf,vcp_top,eco,0.00274,0.0,0.00105,,0,,,,"fifth round (clock drivers to their sinks, one trim out, four repeaters) and 8 hold swaps; full sign-off: 27 checks pass, ir fails (2.07% VDD, 2.53% VSS at a rail end beside a register-file pair), lvs tool row"
+vcp_top_eco5_rail27,2026-12-24,c3738cf,vcp_top,eco,-0.00469,,-0.05224,,0,,,,"scratch on c3738cf with an uncommitted rule: fifth round moving 27 clock buffers off rail ends; 2,994 nets routed; hold -52.2 ps, 11 slew misses; not kept"
+vcp_top_signoff_queue8,2026-12-25,ac86067,vcp_top,signoff,0.008032,0.0,0.005056,,0,4639.0,76.1,33144,"SIGNOFF OPEN: 28 checks pass, lvs open on the tool row of wells alone; ir 1.83% VDD, 1.49% VSS; port skew 49.2 ps; flat timing hold -7.1 ps at SS; clock tree skew 347.2 ps"

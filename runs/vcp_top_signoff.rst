@@ -1,6 +1,63 @@
 vcp_top sign-off
 ================
 
+Run on the RTL with the 8-entry input queue
+-------------------------------------------
+
+``signoff run signoff/vcp_top.toml --record -j 10`` at ``ac86067`` (2026-12-25, 00:08 to 00:33), on ``make top-gds``
+after its eight ECO rounds (``runs/vcp_top_route.rst``), with the tile's hand-off views and GDS of ``ab6dfdf``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vcp_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  lvs          wells: 968 n-wells reach no tap, the points at the x centres of the tile columns and inside the
+                      tiles (the 'tool:' row); gds, devices, ports, shorts and opens pass (0 of 35,408 nets open)
+   PASS  slack        setup/func/SS +8.032 ps (u_config.u_top_regs.source[35] to stage[7]'s register file ren_in);
+                      hold/func/FF and hold/shift/FF +5.056 ps (u_decoder.u_survivor.word[19] to word[22]'s scan input)
+   PASS  clocks       port_skew/func/SS 49.2 ps (source_data[511], limit 55.6 ps; 0 of 277 port registers over);
+                      clock-pin slew 47.1 ps at TT (0 of 5,040 pins over 60 ps)
+   PASS  electrical   slew at SS: 0 pins over, worst place19061/A 318.8 ps against 320 ps
+   PASS  ir           drop/VDD 1.8319 % (12.8 mV at clock_trim_22920524, 399.95 95.85 um), drop/VSS 1.494 %
+   PASS  power        130.5 mW at TT on test=workload; 100% of 118,323 pins annotated
+   PASS  drc (1490 s), mutants (28 of 30, 19 of 20), coverage (lines 99.73%, branches 99.71%), lock, size,
+         structure, crossings, design, bench, equiv, placement, grid, parasitics, corners, rtl, exceptions,
+         constrained, sdc, gatesim, macros, routing, levels, goals
+
+The first GDS of the fifth round (``c3738cf``, without the rail-end moves) had passed 27 checks the same way and failed
+ir: 2.0739% on VDD and 2.5309% on VSS at ``clkbuf_leaf_9_clock_registers_net`` (400.41, 95.85 um). The rows of the
+timing items that this build passes (hold at FF in both modes, load-pin slew, port skew, clock-pin slew) were taken
+out of ``signoff/pending`` before this run; the 'tool:' row of lvs was tried again and still holds.
+
+The picture of this build is ``runs/vcp_top_signoff_queue8.png`` (standard cells orange, clock buffers and gates red and
+drawn 3 um wide, tiles light blue, register files dark blue).
+
+.. image:: vcp_top_signoff_queue8.png
+
+The project's scripts on this run's outputs and the tile's sign-off outputs of ``ab6dfdf``, at ``ac86067``:
+
+.. code-block:: text
+
+   make own-checks OWN_FLAT_JOBS=2 OWN_FLAT_THREADS=2 OWN_POWER_THREADS=2
+   flat_timing: FAIL: hold at SS in func -0.0071 ns, hold at SS in shift -0.0071 ns, hold at TT -0.0014 ns,
+                hold at FF -0.0011 ns (both modes); setup +0.0051 ns at SS
+   func/SS/hold_ends.rpt: stage[4].u_fifo.capture_data[104]/D -7.08, [94] -6.27, [49] -6.18 (20 endpoints, all
+                capture registers of the stage FIFOs behind the tiles' out_data pins; none inside a tile)
+   clock_tree: FAIL: skew at SS 0.3472 ns, insertion at SS 0.6153 ns, skew at TT 0.2711 ns, skew at FF 0.2289 ns
+   clock_tree: SS top: 4951 registers, latency 0.2681 to 0.6153 ns; tiles 0.4993 to 0.5988 ns
+               stage 4 to 7 register files 0.2761 to 0.2966 ns, about 0.25 ns before the registers' mean (0.5395 ns)
+   FIGURE slvt_share_pct_vcp_top 1.31   (435 of 33,144 cells); tile 6.29; vt_share: PASS
+   FIGURE stdcell_power_mw_load 35.2211    FIGURE stdcell_power_mw_idle 4.2814
+   power_ratio: PASS: idle power is 12.16% of full load, measured
+
+   make scan-shift-top
+   scan_shift: chain 0 scan_in[0] to scan_out[0]: out after 3038 cycles, true, as recorded: ok
+   scan_shift: chain 16 scan_in[16] to scan_out[16]: out after 107 cycles, inverted, as recorded: ok
+   SCAN SHIFT PASS 17 chains   (3,035 to 3,038 cycles through the tiles; Icarus, 00:08 to 00:55)
+
+   make xcheck   (RTL, 2026-12-24)
+   XCHECK PASS
+
 Run on the bump-site build
 --------------------------
 
