@@ -43,6 +43,9 @@ The project's scripts on this run's outputs and the tile's sign-off outputs of `
                 hold at FF -0.0011 ns (both modes); setup +0.0051 ns at SS
    func/SS/hold_ends.rpt: stage[4].u_fifo.capture_data[104]/D -7.08, [94] -6.27, [49] -6.18 (20 endpoints, all
                 capture registers of the stage FIFOs behind the tiles' out_data pins; none inside a tile)
+   worst path at SS, flat: u_tile_4/out_data[104] register clock 440.9 ps (early), clock to Q 53.8 ps, inverter and
+                output buffer 33.2 ps, arrival 528.0 ps against 535.1 ps required; with the tile's view (sta on the final
+                database, SS): tile clock pin 241.4 ps, arc to out_data[104] 302.1 ps, arrival 543.5 ps, slack +8.4 ps
    clock_tree: FAIL: skew at SS 0.3472 ns, insertion at SS 0.6153 ns, skew at TT 0.2711 ns, skew at FF 0.2289 ns
    clock_tree: SS top: 4951 registers, latency 0.2681 to 0.6153 ns; tiles 0.4993 to 0.5988 ns
                stage 4 to 7 register files 0.2761 to 0.2966 ns, about 0.25 ns before the registers' mean (0.5395 ns)

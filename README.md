@@ -103,7 +103,12 @@ Open:
   tile's own wells item in its place.
 - Flat timing across the hierarchy (`make own-checks`) misses hold by 7.1 ps at SS, 1.4 ps at TT and 1.1 ps at FF on
   the stage FIFOs' capture registers that take the tiles' `out_data` pins; sign-off, which times the tile by its
-  Liberty views, reads +5.06 ps. Setup flat is +5.1 ps. Row `flat_timing` in `signoff/pending`.
+  Liberty views, reads +5.06 ps. Setup flat is +5.1 ps. Row `flat_timing` in `signoff/pending`. On the worst
+  path (`u_tile_4/out_data[104]` into `stage[4].u_fifo.capture_data[104]` at SS) the tile's view gives 302.1 ps from
+  the tile's clock pin to the output pin, and the tile's netlist with the SDC's early derates 286.6 ps (199.5 ps of
+  clock tree inside the tile, 87.1 ps of register and output buffers): 15.5 ps, about 5% of the arc, which turns
+  +8.4 ps of hold at the view into -7.1 ps flat. Read from one path of each report (sta on the final database and
+  the flat timing's `hold_paths.rpt`); the top's hold repair does not yet allow for it.
 - Skew across the hierarchy is 347.2 ps at SS against 100 ps, and the latest register clock pin is at 615.3 ps
   against 600 ps: the register files of stages 4 to 7 and the survivor memory are clocked at 268 to 297 ps, about
   250 ps before the registers' mean (row `clock_tree`). Sign-off's own tree checks (port skew and clock-pin slew)
