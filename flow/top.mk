@@ -24,7 +24,7 @@ TOP_TIMING_INPUTS := $(TOP_SDC) $(TOP_PLAN_VIEWS)/vcp_tile_ss.lib $(TOP_PLAN_VIE
 	$(TOP_FLOW)/libs.tcl flow/common/platform.mk
 
 .PHONY: top-synth top-floorplan top-global top-place top-picture top-check top-early top-clean
-.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
+.PHONY: top-grid-probe top-signoff top-liberty top-cts top-grt top-grt-probe top-route top-fill top-eco1 top-eco2 top-eco top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-eco12 top-gds top-final top-route-picture top-clock-picture top-trunk-guides
 
 # Synthesis at the slow corner, the tile as a Liberty cell
 # Synthesis sees only the tile's ports, so a view with new timing alone does not start it again.
@@ -494,16 +494,111 @@ top-eco8: top-eco7
 	grep '^eco_check:' $(TOP_BUILD)/logs/7_32_check.log $(TOP_BUILD)/logs/7_33_check_shift.log; \
 	$(STAMP) commit $(TOP_BUILD)/7_eco8.stamp
 
+# The ninth round mends core_clk skew and insertion across the hierarchy and the flat hold
+# behind the tile outputs (flow/top/eco_skew.tcl): a delay chain for the SRAM group that the tree
+# builder's split left without one, buffers behind the east column buffers of the tile trunk,
+# trims out of late top registers' clock paths and ahead of early leaves, and hold uncertainty
+# for the tile view's missing derate at the capture registers.
+TOP_ECO9_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco8 ECO_OUTPUT=7_eco9 ECO_REPORT=eco9 ECO_EDIT_TCL=$(TOP_FLOW)/eco_skew.tcl
+TOP_ECO9_STAMP = $(TOP_BUILD)/7_eco9.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER)" \
+  --output $(TOP_BUILD)/7_eco9.odb --output $(TOP_BUILD)/7_eco9.def --output $(TOP_BUILD)/7_eco9.spef \
+  $(TOP_BUILD)/7_eco8.odb $(TOP_BUILD)/7_eco8.def $(TOP_BUILD)/7_eco8.spef $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_FLOW)/eco_skew.tcl flow/common/clock_edits.tcl
+
+top-eco9: top-eco8
+	@if $(STAMP) check $(TOP_ECO9_STAMP); then exit 0; fi; set -e; \
+	echo "eco: ninth round, clock skew across the hierarchy and hold behind the tile outputs"; \
+	$(TOP_ECO9_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_34_eco9 || exit 1; \
+	echo "eco: parasitics and timing of the ninth round, functional and shift modes"; \
+	$(TOP_ECO9_ENV) ECO_EXTRACT_DB=7_eco9 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_35_extract.log); \
+	$(TOP_ECO9_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_36_check.log); \
+	$(TOP_ECO9_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco9_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_37_check_shift.log); \
+	cat $(TOP_BUILD)/eco9.rpt $(TOP_BUILD)/eco9_after.rpt $(TOP_BUILD)/eco9_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_36_check.log $(TOP_BUILD)/logs/7_37_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco9.stamp
+
+# The tenth round mends the ninth one's extraction: its final route attempt routed the whole
+# die again, which left 23 load pins over the slew limit (the worst 355.3 ps at SS), each net
+# of which gets a repeater (flow/top/eco_repeaters.tcl), and one SRAM write-data pin 8.2 ps
+# short of hold at FF, for the round's repairs.
+TOP_ECO10_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco9 ECO_OUTPUT=7_eco10 ECO_REPORT=eco10 ECO_EDIT_TCL=$(TOP_FLOW)/eco_repeaters.tcl
+TOP_ECO10_STAMP = $(TOP_BUILD)/7_eco10.stamp \
+  --setting "$(TOP_GRT_ADJUSTMENT) $(TOP_GRT_UPPER_ADJUSTMENT) $(TOP_GRT_PIN_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_ECO_THREADS) $(TOP_CLOCK_LAYERS) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_END_ITER) $(TOP_ECO_ROUTE_ATTEMPTS) $(TOP_ECO_ROUTE_FULL_END_ITER)" \
+  --output $(TOP_BUILD)/7_eco10.odb --output $(TOP_BUILD)/7_eco10.def --output $(TOP_BUILD)/7_eco10.spef \
+  $(TOP_BUILD)/7_eco9.odb $(TOP_BUILD)/7_eco9.def $(TOP_BUILD)/7_eco9.spef $(TOP_ECO_INPUTS) $(TOP_ECO_SCRIPTS) \
+  $(TOP_FLOW)/eco_repeaters.tcl flow/common/clock_edits.tcl
+
+top-eco10: top-eco9
+	@if $(STAMP) check $(TOP_ECO10_STAMP); then exit 0; fi; set -e; \
+	echo "eco: tenth round, repeaters and repairs on the ninth round's extraction"; \
+	$(TOP_ECO10_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) OPENROAD=$(OPENROAD) flow/common/eco_round.sh $(TOP_BUILD)/logs/7_38_eco10 || exit 1; \
+	echo "eco: parasitics and timing of the tenth round, functional and shift modes"; \
+	$(TOP_ECO10_ENV) ECO_EXTRACT_DB=7_eco10 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_39_extract.log); \
+	$(TOP_ECO10_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_40_check.log); \
+	$(TOP_ECO10_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco10_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_41_check_shift.log); \
+	cat $(TOP_BUILD)/eco10.rpt $(TOP_BUILD)/eco10_after.rpt $(TOP_BUILD)/eco10_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_40_check.log $(TOP_BUILD)/logs/7_41_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco10.stamp
+
+# The eleventh round raises the earliest SRAM clock pins by threshold swaps in their branch's
+# delay chain (flow/top/eco_sram_vt.tcl), no cell moved and no wire changed: after the ninth
+# round's full route, flat timing read them 8.3 ps under the skew window. The same script
+# brings the ninth round's SRAM chain earlier by swaps, for the hold of the stage 7 writes.
+TOP_ECO11_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco10 ECO_OUTPUT=7_eco11 ECO_REPORT=eco11
+TOP_ECO11_STAMP = $(TOP_BUILD)/7_eco11.stamp \
+  --output $(TOP_BUILD)/7_eco11.odb --output $(TOP_BUILD)/7_eco11.def --output $(TOP_BUILD)/7_eco11.spef \
+  $(TOP_BUILD)/7_eco10.odb $(TOP_BUILD)/7_eco10.spef $(TOP_ECO_INPUTS) $(TOP_FLOW)/eco_sram_vt.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco11: top-eco10
+	@if $(STAMP) check $(TOP_ECO11_STAMP); then exit 0; fi; set -e; \
+	echo "eco: eleventh round, SRAM branch swaps on the tenth round's extraction"; \
+	$(TOP_ECO11_ENV) ECO_SDC=$(TOP_SDC) $(call openroad_tcl,$(TOP_FLOW)/eco_sram_vt.tcl,$(TOP_BUILD)/logs/7_42_sram_vt.log); \
+	grep '^eco_sram_vt:' $(TOP_BUILD)/logs/7_42_sram_vt.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO11_ENV) ECO_EXTRACT_DB=7_eco11 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_43_extract.log); \
+	$(TOP_ECO11_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_44_check.log); \
+	$(TOP_ECO11_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco11_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_45_check_shift.log); \
+	cat $(TOP_BUILD)/eco11.rpt $(TOP_BUILD)/eco11_after.rpt $(TOP_BUILD)/eco11_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_44_check.log $(TOP_BUILD)/logs/7_45_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco11.stamp
+
+# The twelfth round repairs hold by threshold swaps (flow/common/eco_vt_hold.tcl), as the sixth
+TOP_ECO12_ENV = $(TOP_ECO_ENV) ECO_INPUT=7_eco11 ECO_OUTPUT=7_eco12 ECO_REPORT=eco12 \
+  ECO_VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(TOP_ECO6_SETUP_GUARD) ECO_VT_ORDER="L R" ECO_VT_STRICT=0 NUM_THREADS=4
+TOP_ECO12_STAMP = $(TOP_BUILD)/7_eco12.stamp --setting "$(TOP_HOLD_MARGIN) $(TOP_ECO6_SETUP_GUARD) L R 0" \
+  --output $(TOP_BUILD)/7_eco12.odb --output $(TOP_BUILD)/7_eco12.def --output $(TOP_BUILD)/7_eco12.spef \
+  $(TOP_BUILD)/7_eco11.odb $(TOP_BUILD)/7_eco11.spef $(TOP_ECO_INPUTS) flow/common/eco_vt_hold.tcl flow/common/footprint.tcl \
+  flow/common/eco_report.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl
+
+top-eco12: top-eco11
+	@if $(STAMP) check $(TOP_ECO12_STAMP); then exit 0; fi; set -e; \
+	echo "eco: twelfth round, hold swaps on the eleventh round's extraction"; \
+	$(TOP_ECO12_ENV) ECO_SDC=$(TOP_ECO_REPAIR_SDC) $(call openroad_tcl,flow/common/eco_vt_hold.tcl,$(TOP_BUILD)/logs/7_46_eco12.log); \
+	grep '^eco_vt_hold:' $(TOP_BUILD)/logs/7_46_eco12.log; \
+	echo "eco: parasitics and timing after the swaps, functional and shift modes"; \
+	$(TOP_ECO12_ENV) ECO_EXTRACT_DB=7_eco12 $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_47_extract.log); \
+	$(TOP_ECO12_ENV) $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_48_check.log); \
+	$(TOP_ECO12_ENV) ECO_SDC=constraints/vcp_top.shift.sdc ECO_REPORT=eco12_shift \
+	  $(call openroad_tcl,flow/common/eco_check.tcl,$(TOP_BUILD)/logs/7_49_check_shift.log); \
+	cat $(TOP_BUILD)/eco12.rpt $(TOP_BUILD)/eco12_after.rpt $(TOP_BUILD)/eco12_shift_after.rpt; \
+	grep '^eco_check:' $(TOP_BUILD)/logs/7_48_check.log $(TOP_BUILD)/logs/7_49_check_shift.log; \
+	$(STAMP) commit $(TOP_BUILD)/7_eco12.stamp
+
 # Nets that keep a port's name without its port get names of their own, and the final database is extracted
 TOP_NAMES_STAMP = $(TOP_BUILD)/7_names.stamp \
   --output $(TOP_BUILD)/final.odb --output $(TOP_BUILD)/final.def --output $(TOP_BUILD)/final.v \
   --output $(TOP_BUILD)/final.spef \
-  $(TOP_BUILD)/7_eco8.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
+  $(TOP_BUILD)/7_eco12.odb $(TOP_FLOW)/eco_net_names.tcl flow/common/eco_extract.tcl flow/common/platform.mk
 
-top-names: top-eco8
+top-names: top-eco12
 	@if $(STAMP) check $(TOP_NAMES_STAMP); then exit 0; fi; set -e; \
 	echo "names: nets with a port's name"; \
-	$(TOP_ECO_ENV) ECO_INPUT=7_eco8 ECO_OUTPUT=final \
+	$(TOP_ECO_ENV) ECO_INPUT=7_eco12 ECO_OUTPUT=final \
 	  $(call openroad_tcl,$(TOP_FLOW)/eco_net_names.tcl,$(TOP_BUILD)/logs/7_12_names.log); \
 	grep '^eco_net_names:' $(TOP_BUILD)/logs/7_12_names.log; \
 	$(TOP_ECO_ENV) ECO_EXTRACT_DB=final $(call openroad_tcl,flow/common/eco_extract.tcl,$(TOP_BUILD)/logs/7_13_extract.log); \
