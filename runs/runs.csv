@@ -96,3 +96,5 @@ vcp_top_eco_queue8_handoff,2026-12-24,76ab34b,vcp_top,eco,0.00504,0.0,-0.00218,,
 vcp_top_eco5_first,2026-12-24,c3738cf,vcp_top,eco,0.00274,0.0,0.00105,,0,,,,"fifth round (clock drivers to their sinks, one trim out, four repeaters) and 8 hold swaps; full sign-off: 27 checks pass, ir fails (2.07% VDD, 2.53% VSS at a rail end beside a register-file pair), lvs tool row"
 vcp_top_eco5_rail27,2026-12-24,c3738cf,vcp_top,eco,-0.00469,,-0.05224,,0,,,,"scratch on c3738cf with an uncommitted rule: fifth round moving 27 clock buffers off rail ends; 2,994 nets routed; hold -52.2 ps, 11 slew misses; not kept"
 vcp_top_signoff_queue8,2026-12-25,ac86067,vcp_top,signoff,0.008032,0.0,0.005056,,0,4639.0,76.1,33144,"SIGNOFF OPEN: 28 checks pass, lvs open on the tool row of wells alone; ir 1.83% VDD, 1.49% VSS; port skew 49.2 ps; flat timing hold -7.1 ps at SS; clock tree skew 347.2 ps"
+vcp_top_eco9_skew,2026-12-25,1db6b9e,vcp_top,eco,0.00759,0.0,-0.00823,,0,,,,"ninth round: SRAM chain (15 buffers) for the 10 register files that the tree builder's split left without one, east tile trunk buffers, 4 trims out, 39 leaf trims, 620 hold buffers; 7,200 nets, attempt 4 routed the die again (0 violations); 23 load pins over slew; scratch flat timing skew 105.3 ps at SS"
+vcp_top_eco12_final,2026-12-25,1db6b9e,vcp_top,eco,0.00765,0.0,0.00272,,0,,,,"tenth round 6 repeaters and 3 hold buffers (143 nets, 0 violations); eleventh 1 L-to-R and 5 L-to-SL swaps in the SRAM chains; twelfth 3 hold swaps; 0 slew misses"

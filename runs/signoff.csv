@@ -25,16 +25,16 @@ vcp_top,bench_idle_end_ns,70136.9
 vcp_top,bench_idle_start_ns,67359.4
 vcp_top,bench_load_end_ns,65613.4
 vcp_top,bench_load_start_ns,49686.1
-vcp_top,cell_area_um2,4639.01
+vcp_top,cell_area_um2,4812.64
 vcp_top,core_area_um2,106142
 vcp_top,die_area_um2,106142
 vcp_top,excepted_endpoints,238
 vcp_top,exceptions,16
-vcp_top,hold_slack_ns,0.005056
+vcp_top,hold_slack_ns,0.002718
 vcp_top,max_delays_ns,16.111
 vcp_top,period_ns,1.111
-vcp_top,power_mw,130.53
-vcp_top,setup_slack_ns,0.008032
+vcp_top,power_mw,130.654
+vcp_top,setup_slack_ns,0.007646
 vcp_top,synth_cells,22934
 vcp_top,timed_endpoints,25947
-vcp_top,wire_length_um,764235
+vcp_top,wire_length_um,779561

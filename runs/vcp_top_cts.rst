@@ -705,3 +705,17 @@ repair's log names ``u_stream_out.u_port_gate.u_icg/ENA`` as the worst setup end
 
 Its detailed route (8 threads) stood at 27129 10456 9843 2504 1230 748 566 481 406 374 226 markers after 11 passes
 when this was written; the fill, the ECO rounds on the tile's hand-off views and the rest had not run.
+
+The SRAM branch's split inside the tree builder (found 2026-12-25)
+------------------------------------------------------------------
+
+The 16 SRAM clock pins of the table above are the branch's eight SRAMs, not its eighteen. ``clock_tree_synthesis``
+split the branch's first buffer before ``flow/top/cts.tcl`` grew the delay chain behind it: ``4_1_cts.odb`` already
+holds ``clone_1_clock_srams_delay_0``, fed from the root through a wire buffer, which drives the local buffers of
+the stage 4 to 7 FIFOs' and the survivor memory's register files (its log reads ``Clock net "clock_srams_net" has 8
+sinks``). The chain then went in behind the original buffer alone, so those ten register files were clocked about
+210 ps before the others at SS (268 to 297 ps against 501 to 505 ps on the final top), which sign-off's timing read
+and repaired as any other path but flat timing's skew check did not pass. ``tree_sinks`` starts from the branch's
+net, so the stage's own figures left the ten out. The routed top's ninth ECO round gives them a chain of their own
+(``flow/top/eco_skew.tcl``, ``runs/vcp_top_route.rst``); the tree stage itself is unchanged, so a rebuilt top
+repeats the split and the round mends it the same way.

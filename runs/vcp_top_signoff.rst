@@ -1,6 +1,62 @@
 vcp_top sign-off
 ================
 
+Run on the twelfth ECO round's top
+----------------------------------
+
+``signoff run signoff/vcp_top.toml --record -j 8`` at ``1db6b9e`` (2026-12-25, 05:05 to 05:35), on ``make top-gds``
+after its twelve ECO rounds (``runs/vcp_top_route.rst``), with the tile's hand-off views and GDS of ``ab6dfdf``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vcp_top (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  lvs          wells: 968 n-wells reach no tap (the 'tool:' row, unchanged); the other 6 items pass
+   PASS  slack        setup/func/SS +7.646 ps (u_config.u_top_regs.source[11] to stage[1].u_fifo.write_pointer[6]);
+                      hold/func/FF and hold/shift/FF +2.718 ps (stage[7].u_fifo.capture_data[84] to the stage 7 high
+                      register file's wdata_in[20])
+   PASS  clocks       port_skew/func/SS 50.1 ps (source_data[511], limit 55.6 ps); clock-pin slew 46.2 ps at TT
+   PASS  electrical   slew at SS: 0 pins over, worst _26505_/C1 318.4 ps against 320 ps
+   PASS  ir           drop/VDD 1.8366 % (12.9 mV at hold26059, 400.06 95.85 um), drop/VSS 1.5044 %
+   PASS  power        130.7 mW at TT on test=workload
+   PASS  drc (1761 s), routing (0 router violations), mutants (28 of 30, 19 of 20), coverage (lines 99.73%,
+         branches 99.71%), and the other 20 checks
+
+The picture of this build is ``runs/vcp_top_signoff_skew.png`` (colours as below).
+
+.. image:: vcp_top_signoff_skew.png
+
+The project's scripts on this run's outputs and the tile's sign-off outputs of ``ab6dfdf``, at ``1db6b9e``, started
+while the sign-off run went on, once its parasitics were written:
+
+.. code-block:: text
+
+   make own-checks OWN_FLAT_JOBS=2 OWN_FLAT_THREADS=2 OWN_POWER_THREADS=2
+   flat_timing: PASS: setup and hold met flat in every mode and corner
+                setup +5.1 ps at SS; hold +5.2 ps at SS, +5.5 ps at TT, +2.7 ps at FF (both modes)
+   clock_tree: PASS: skew within 0.1 ns and insertion within 0.6 ns at every corner
+               SS: earliest stage[0].u_fifo.u_memory_high.u_macro/rclk 0.5012 ns, latest
+               stage[2].u_load_port.tile_load_write 0.5981 ns: skew 96.9 ps, insertion 598.1 ps
+               TT: skew 86.6 ps, insertion 459.9 ps; FF: skew 88.8 ps, insertion 385.7 ps
+               tiles at SS 0.5216 to 0.5967 ns (tile 3 latest), register files 0.5012 to 0.5257 ns
+   FIGURE slvt_share_pct_vcp_top 1.24   (440 of 35,473 cells); tile 6.29; vt_share: PASS
+   FIGURE stdcell_power_mw_load 35.3711    FIGURE stdcell_power_mw_idle 4.3954
+   power_ratio: PASS: idle power is 12.43% of full load, measured
+   own-checks: all passed
+
+   make scan-shift-top
+   scan_shift: chain 0 scan_in[0] to scan_out[0]: out after 3038 cycles, true, as recorded: ok
+   scan_shift: chain 16 scan_in[16] to scan_out[16]: out after 107 cycles, inverted, as recorded: ok
+   SCAN SHIFT PASS 17 chains   (3,035 to 3,038 cycles through the tiles; Icarus, 05:06 to 05:50)
+
+   make xcheck   (RTL, 2026-12-25)
+   XCHECK PASS
+
+Against the eighth round's top below: skew at SS 347.2 to 96.9 ps, insertion 615.3 to 598.1 ps, flat hold at SS -7.1
+to +5.2 ps and at FF -1.1 to +2.7 ps; sign-off's hold at FF +5.06 to +2.72 ps, port skew 49.2 to 50.1 ps, setup
++8.03 to +7.65 ps; 33,144 to 35,473 placed cells (620 hold buffers of the ninth round, most at the stage 4 to 7
+register files' write-data pins, which their later clock now needs, as the stage 0 to 3 ones did).
+
 Run on the RTL with the 8-entry input queue
 -------------------------------------------
 
